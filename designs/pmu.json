@@ -1,0 +1,70 @@
+{
+  "top": "pmu",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/bank_ram.v",
+    "rtl/pmu_conflict.v",
+    "rtl/pmu_wr_xbar.v",
+    "rtl/pmu_rd_xbar.v",
+    "rtl/pmu_wr_ag.v",
+    "rtl/pmu_rd_ag.v",
+    "rtl/pmu_wr_fifo.v",
+    "rtl/pmu_token_ctrl.v",
+    "rtl/pmu_regs.v",
+    "rtl/pmu.v"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_cluster",
+    "files": [
+      "rtl/sync_2ff.v",
+      "rtl/cl_ahb_slave.v",
+      "rtl/cl_cdc.v",
+      "rtl/cl_cfg_bus.v",
+      "rtl/cl_token_router.v",
+      "rtl/cl_spine_slice.v",
+      "rtl/cl_switch.v",
+      "rtl/pmu_cluster.v",
+      "model/ref/pmu_ref.sv",
+      "tb/tb_cluster.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_pmu0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "flow/pmu/config.mk",
+    "sdc": [
+      "constraints/pmu.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/ref/pmu_ref.sv",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_min_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+model_dir=$(cd "$(dirname "$0")" && pwd)
+build_dir=${MODEL_BUILD:-$model_dir/../build/model}
+threads=4
+mkdir -p "$build_dir"
+
+command -v rumur >/dev/null || { echo "model: rumur not found (apt-get install rumur)"; exit 1; }
+command -v cc >/dev/null || { echo "model: no C compiler"; exit 1; }
+
+# RUN ONE MODEL
+# Usage: check NAME SOURCE [CONSTANT=VALUE ...]. Each override replaces one
+# line of the const block, and a missing constant stops the run.
+check() {
+  local name=$1 source=$2
+  shift 2
+  local model=$build_dir/$name.m
+  cp "$model_dir/$source" "$model"
+  for setting in "$@"; do
+    local constant=${setting%%=*} value=${setting#*=}
+    sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$model"
+    grep -q "^  $constant: $value;" "$model" || { echo "$name: no constant $constant in $source"; exit 1; }
+  done
+
+  # The finished state has no enabled rule, so progress is checked by the
+  # liveness properties rather than by deadlock detection.
+  rumur --quiet --threads $threads --deadlock-detection off --colour off \
+    --output "$build_dir/$name.c" "$model"
+  cc -std=c11 -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread
+
+  local status=0
+  timeout 300 "$build_dir/$name" > "$build_dir/$name.log" 2>&1 || status=$?
+  local states
+  states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$build_dir/$name.log" | tail -1)
+  if [ $status -eq 124 ]; then
+    echo "$name: FAIL, still running after 300 s"
+    exit 1
+  fi
+  if [ $status -ne 0 ] || ! grep -q "No error found" "$build_dir/$name.log" || [ -z "$states" ]; then
+    echo "$name: FAIL (${states:-no} states), see $build_dir/$name.log"
+    grep -E "failed|violated|error" "$build_dir/$name.log" | head -5
+    exit 1
+  fi
+  echo "$name: PASS, $states states"
+}
+
+# BUFFER AND TOKEN PROTOCOL
+check buffers buffers.m
+
+# Pending-done width against the write path of the specification: skid buffer
+# 2, spine 1, PMU input 1 and pmu_wr_fifo 8 vectors, smallest buffer 4 vectors.
+check buffers_in_flight buffers.m BUFFERS=4 VECTORS=4 PASSES=8 WRITE_PATH=12 DONE_WIDTH=3
+
+# READ PIPELINE AND CREDIT LOOP
+check read_pipe read_pipe.m
+
+echo "model: PASS"

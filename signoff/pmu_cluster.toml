@@ -1,0 +1,32 @@
+include = "signoff/pmu_cluster.limits.toml"
+design = "designs/pmu_cluster.json"
+patience = 4
+
+[files]
+synth = "build/pmu_cluster/synth.v"
+odb = "build/pmu_cluster/final.odb"
+gds = "build/pmu_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmu_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmu_cluster.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "pmu"
+lef = "build/pmu/pmu.lef"
+gds = "build/pmu/final.gds"
+lib = { slow = "build/pmu/pmu_ss.lib", typical = "build/pmu/pmu_tt.lib", fast = "build/pmu/pmu_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
