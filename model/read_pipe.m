@@ -3,94 +3,114 @@ const
   LANES: 2;
   BANKS: 2;
   PATTERNS: 4;                         -- BANKS to the power LANES
-  DEPTH: 2;                            -- head read FIFO entries and credits granted
-  RETURN_STAGES: 2;                    -- credit registers from the FIFO pop to the PMU
-  ENABLE_STAGES: 2;                    -- route register to the PMU read enable
-  IDLE_STAGES: 2;                      -- PMU read idle back to the head
+  DEPTH: 2;                            -- head read FIFO entries and credit pulses per open
+  DRAIN_CYCLES: 7;                     -- 3 enable stages, LANES - 1 replays, 3 registers
   VECTORS: 5;                          -- vectors issued in all
-  ROUTE_CHANGES: 2;
+  ROUTE_CLOSES: 2;
 
 type
   lane_t: 0..LANES - 1;
   bank_t: 0..BANKS - 1;
   sequence_t: 0..VECTORS - 1;
+  route_t: 0..ROUTE_CLOSES;
   vector_t: record
     lane: array [lane_t] of sequence_t;  -- which vector each lane was read for
+    route: route_t;                      -- which open of the stream it was read under
   end;
-  command_t: enum { HOLD, DROP, RAISE };
+  lanes_t: array [lane_t] of boolean;
+  command_t: enum { NONE, OPEN, CLOSE };
 
 var
-  -- READ GENERATOR
-  next_sequence: 0..VECTORS;
-  credits: 0..DEPTH;
+  -- HEAD ROUTE AND DRAIN TIMER
+  open: boolean;
+  idle: boolean;
+  drain: 0..DRAIN_CYCLES;
+  closes_left: 0..ROUTE_CLOSES;
+  route: route_t;                      -- number of the last open, for checking only
 
-  -- ISSUE REGISTER (cycle 0), losing lanes wait here
-  issue_valid: boolean;
-  issue_sequence: sequence_t;
-  issue_pending: array [lane_t] of boolean;
-  issue_bank: array [lane_t] of bank_t;
+  -- HEAD CREDIT PULSES
+  pending: 0..DEPTH;
+  granting: boolean;
 
-  -- MACRO READ ADDRESS REGISTER (cycle 1)
-  address_valid: boolean;
-  address_sequence: sequence_t;
-  address_lanes: array [lane_t] of boolean;
-  address_last: boolean;
-
-  -- LANE HOLDING AND PMU OUTPUT REGISTERS (cycle 2)
-  holding: array [lane_t] of sequence_t;
-  output_valid: boolean;
-  output_vector: vector_t;
-
-  -- HEAD READ FIFO (cycle 3) AND CLUSTER OUTPUT REGISTER (cycle 4)
+  -- HEAD READ FIFO AND OUTPUT REGISTER
   fifo: array [0..DEPTH - 1] of vector_t;
   fifo_count: 0..DEPTH;
-  cluster_valid: boolean;
-  cluster_vector: vector_t;
+  out_valid: boolean;
+  out_vector: vector_t;
 
-  -- CREDIT RETURN, READ ENABLE AND IDLE REGISTERS
-  return_path: array [0..RETURN_STAGES - 1] of boolean;
-  enable_path: array [0..ENABLE_STAGES - 1] of boolean;   -- last stage is the PMU read enable
-  idle_path: array [0..IDLE_STAGES - 1] of boolean;       -- first stage is the PMU output rd_idle
+  -- READ CONTROL, HEAD, SLICE AND PMU PORT REGISTERS
+  head_enable: boolean;
+  head_credit: boolean;
+  head_select: boolean;
+  slice_enable: boolean;
+  slice_credit: boolean;
+  slice_select: boolean;
+  port_enable: boolean;
+  port_credit: boolean;
 
-  -- HEAD ROUTE
-  route_on: boolean;
-  route_changes: 0..ROUTE_CHANGES;
-  drain_wait: 0..ENABLE_STAGES + IDLE_STAGES;
+  -- READ GENERATOR
+  next_sequence: 0..VECTORS;
+  credit: 0..DEPTH;
+
+  -- VECTOR STAGE, losing lanes replay here
+  stage_valid: boolean;
+  stage_final: boolean;
+  stage_sequence: sequence_t;
+  stage_route: route_t;
+  stage_request: lanes_t;
+  stage_grant: lanes_t;
+  stage_bank: array [lane_t] of bank_t;
+
+  -- MACRO READ STAGE
+  read_valid: boolean;
+  read_last: boolean;
+  read_sequence: sequence_t;
+  read_route: route_t;
+  read_lanes: lanes_t;
+
+  -- LANE HOLDING AND PMU OUTPUT REGISTERS
+  holding: array [lane_t] of sequence_t;
+  rd_valid: boolean;
+  rd_vector: vector_t;
 
   -- CONSUMER
   received: 0..VECTORS;
 
-function read_enable(): boolean;
+function pulses_in_flight(): 0..3;
+var n: 0..3;
 begin
-  return enable_path[ENABLE_STAGES - 1];
+  n := 0;
+  if head_credit then n := n + 1; end;
+  if slice_credit then n := n + 1; end;
+  if port_credit then n := n + 1; end;
+  return n;
 end;
 
 function vectors_in_flight(): 0..3;
 var n: 0..3;
 begin
   n := 0;
-  if issue_valid then
-    n := n + 1;
-  end;
-  if address_valid & address_last then
-    n := n + 1;
-  end;
-  if output_valid then
-    n := n + 1;
-  end;
+  if stage_valid then n := n + 1; end;
+  if read_valid & read_last then n := n + 1; end;
+  if rd_valid then n := n + 1; end;
   return n;
 end;
 
-function pulses_in_flight(): 0..RETURN_STAGES;
-var n: 0..RETURN_STAGES;
+-- BANK GRANT, lowest requesting lane wins
+procedure grant_lanes(var grant: lanes_t; var final: boolean);
 begin
-  n := 0;
-  for i: 0..RETURN_STAGES - 1 do
-    if return_path[i] then
-      n := n + 1;
+  final := true;
+  for l: lane_t do
+    grant[l] := stage_request[l];
+    for k: lane_t do
+      if k < l & stage_request[k] & stage_bank[k] = stage_bank[l] then
+        grant[l] := false;
+      end;
+    end;
+    if stage_request[l] & !grant[l] then
+      final := false;
     end;
   end;
-  return n;
 end;
 
 -- RESET
@@ -103,244 +123,266 @@ begin
   end;
   assert patterns = PATTERNS "PATTERNS must be BANKS to the power LANES";
 
-  next_sequence := 0;
-  credits := 0;
+  open := false;
+  idle := true;
+  drain := 0;
+  closes_left := ROUTE_CLOSES;
+  route := 0;
 
-  issue_valid := false;
-  undefine issue_sequence;
-  undefine issue_pending;
-  undefine issue_bank;
-
-  address_valid := false;
-  undefine address_sequence;
-  undefine address_lanes;
-  undefine address_last;
-
-  undefine holding;
-  output_valid := false;
-  undefine output_vector;
+  pending := 0;
+  granting := false;
 
   undefine fifo;
   fifo_count := 0;
-  cluster_valid := false;
-  undefine cluster_vector;
+  out_valid := false;
+  undefine out_vector;
 
-  for i: 0..RETURN_STAGES - 1 do
-    return_path[i] := false;
-  end;
-  for i: 0..ENABLE_STAGES - 1 do
-    enable_path[i] := false;
-  end;
-  for i: 0..IDLE_STAGES - 1 do
-    idle_path[i] := true;
-  end;
+  head_enable := false;
+  head_credit := false;
+  head_select := false;
+  slice_enable := false;
+  slice_credit := false;
+  slice_select := false;
+  port_enable := false;
+  port_credit := false;
 
-  route_on := false;
-  route_changes := ROUTE_CHANGES;
-  drain_wait := 0;
+  next_sequence := 0;
+  credit := 0;
+
+  stage_valid := false;
+  stage_final := true;
+  undefine stage_sequence;
+  undefine stage_route;
+  undefine stage_request;
+  undefine stage_grant;
+  undefine stage_bank;
+
+  read_valid := false;
+  read_last := false;
+  undefine read_sequence;
+  undefine read_route;
+  undefine read_lanes;
+
+  undefine holding;
+  rd_valid := false;
+  undefine rd_vector;
+
   received := 0;
 end;
 
 -- ONE CORE CYCLE
 -- Inputs chosen freely each cycle: the lane banks of a new vector (PATTERNS
--- means the generator does not issue), vec_rd_ready, and the route command.
+-- means the generator is not ready), vec_rd_ready, and a route write.
 ruleset choice: 0..PATTERNS; ready: boolean; command: command_t do
 rule "clock"
-  received < VECTORS
+  received < VECTORS | (!open & !idle)
 ==>
 var
-  fifo_before: 0..DEPTH;
-  leaving: boolean;
-  popped: boolean;
-  returned: boolean;
+  open_event: boolean;
+  close_event: boolean;
   drained: boolean;
-  idle: boolean;
-  enable: boolean;
-  enable_next: boolean;
-  granted: array [lane_t] of boolean;
-  remaining: boolean;
-  stall: boolean;
-  issued: boolean;
+  pulse: boolean;
+  leaving: boolean;
+  pop: boolean;
+  push: boolean;
+  issue: boolean;
+  fifo_before: 0..DEPTH;
   code: 0..PATTERNS;
-  i: 0..DEPTH + RETURN_STAGES + ENABLE_STAGES + IDLE_STAGES;
 begin
-  fifo_before := fifo_count;
-  returned := return_path[RETURN_STAGES - 1];
-  enable := read_enable();
-  drained := drain_wait = 0 & fifo_count = 0 & !cluster_valid & idle_path[IDLE_STAGES - 1];
-  idle := !enable & !issue_valid & !address_valid & !output_valid;
+  -- combinational terms, all from the registers before the edge
+  open_event := command = OPEN & idle;
+  close_event := command = CLOSE & open & closes_left > 0;
+  drained := drain = 0 & fifo_count = 0 & !out_valid;
+  pulse := granting & pending != 0;
+  leaving := out_valid & ready;
+  pop := fifo_count != 0 & (!out_valid | ready);
+  push := rd_valid & slice_select;
+  issue := choice < PATTERNS & port_enable & credit != 0
+           & (!stage_valid | stage_final) & next_sequence < VECTORS;
 
-  -- cluster output register
-  leaving := cluster_valid & ready;
+  assert !(rd_valid & !slice_select) "vector dropped at the spine merge";
+
+  -- consumer
   if leaving then
+    assert out_vector.route = route "vector of a closed route delivered on the next one";
     for l: lane_t do
-      assert cluster_vector.lane[l] = received "vector lost, repeated or out of order";
+      assert out_vector.lane[l] = received "vector lost, repeated or out of order";
     end;
     received := received + 1;
   end;
 
-  popped := fifo_count > 0 & (!cluster_valid | leaving);
-  if popped then
-    cluster_valid := true;
-    cluster_vector := fifo[0];
-    i := 0;
-    while i < DEPTH - 1 do
-      fifo[i] := fifo[i + 1];
-      i := i + 1;
+  -- head output register and FIFO
+  fifo_before := fifo_count;
+  if pop then
+    out_valid := true;
+    out_vector := fifo[0];
+    for j: 0..DEPTH - 2 do
+      fifo[j] := fifo[j + 1];
     end;
     undefine fifo[DEPTH - 1];
     fifo_count := fifo_count - 1;
   elsif leaving then
-    cluster_valid := false;
-    undefine cluster_vector;
+    out_valid := false;
+    undefine out_vector;
   end;
 
-  -- spine merge into the head FIFO
-  if output_valid then
-    assert fifo_before < DEPTH "head read FIFO overflows";
-    fifo[fifo_count] := output_vector;
+  if push then
+    assert fifo_before < DEPTH | pop "head read FIFO overflows";
+    fifo[fifo_count] := rd_vector;
     fifo_count := fifo_count + 1;
   end;
 
-  -- macro read, read crossbar, lane holding register
-  output_valid := false;
-  undefine output_vector;
-  if address_valid then
-    for l: lane_t do
-      if address_lanes[l] then
-        assert isundefined(holding[l]) "lane read twice";
-        holding[l] := address_sequence;
-      end;
-    end;
-    if address_last then
-      for l: lane_t do
-        assert !isundefined(holding[l]) "vector leaves the PMU with a lane missing";
-      end;
-      output_valid := true;
-      output_vector.lane := holding;
-      undefine holding;
-    end;
-  end;
-
-  -- conflict check and grant, lowest lane wins each bank
-  stall := false;
-  if issue_valid then
-    remaining := false;
-    for l: lane_t do
-      granted[l] := issue_pending[l];
-      for k: lane_t do
-        if k < l & issue_pending[k] & issue_bank[k] = issue_bank[l] then
-          granted[l] := false;
-        end;
-      end;
-      if issue_pending[l] & !granted[l] then
-        remaining := true;
-      end;
-    end;
-
-    address_valid := true;
-    address_sequence := issue_sequence;
-    address_lanes := granted;
-    address_last := !remaining;
-
-    if remaining then
-      for l: lane_t do
-        issue_pending[l] := issue_pending[l] & !granted[l];
-      end;
-      stall := true;
-    else
-      issue_valid := false;
-      undefine issue_sequence;
-      undefine issue_pending;
-      undefine issue_bank;
-    end;
+  -- head credit pulses
+  if open_event then
+    pending := DEPTH;
+  elsif !open then
+    pending := 0;
   else
-    address_valid := false;
-    undefine address_sequence;
-    undefine address_lanes;
-    undefine address_last;
+    if pop then
+      assert pending < DEPTH | pulse "credit pulses exceed the FIFO depth";
+      pending := pending + 1;
+    end;
+    if pulse then
+      pending := pending - 1;
+    end;
+  end;
+  granting := open;
+
+  -- PMU lane holding and output registers
+  if read_valid & !read_last then
+    for l: lane_t do
+      if read_lanes[l] then
+        assert isundefined(holding[l]) "lane read twice";
+        holding[l] := read_sequence;
+      end;
+    end;
   end;
 
-  -- issue
-  issued := choice < PATTERNS & enable & credits > 0 & !stall & next_sequence < VECTORS;
-  if issued then
-    issue_valid := true;
-    issue_sequence := next_sequence;
+  rd_valid := read_valid & read_last;
+  undefine rd_vector;
+  if read_valid & read_last then
+    rd_vector.route := read_route;
+    for l: lane_t do
+      if read_lanes[l] then
+        rd_vector.lane[l] := read_sequence;
+      else
+        assert !isundefined(holding[l]) "vector leaves the PMU with a lane missing";
+        rd_vector.lane[l] := holding[l];
+      end;
+    end;
+    undefine holding;
+  end;
+
+  -- macro read stage
+  read_valid := stage_valid;
+  read_last := stage_valid & stage_final;
+  if stage_valid then
+    read_sequence := stage_sequence;
+    read_route := stage_route;
+    read_lanes := stage_grant;
+  else
+    undefine read_sequence;
+    undefine read_route;
+    undefine read_lanes;
+  end;
+
+  -- vector stage
+  if issue then
+    stage_valid := true;
+    stage_sequence := next_sequence;
+    stage_route := route;
     code := choice;
     for l: lane_t do
-      issue_pending[l] := true;
-      issue_bank[l] := code % BANKS;
+      stage_request[l] := true;
+      stage_bank[l] := code % BANKS;
       code := code / BANKS;
     end;
+    grant_lanes(stage_grant, stage_final);
     next_sequence := next_sequence + 1;
-  end;
-
-  -- credit counter
-  -- Credits are cleared while the read enable is low and set to DEPTH on its
-  -- rising edge, so a pulse arriving in either case is dropped.
-  if ENABLE_STAGES = 1 then
-    enable_next := route_on;
-  else
-    enable_next := enable_path[ENABLE_STAGES - 2];
-  end;
-  if !enable_next then
-    credits := 0;
-  elsif !enable then
-    credits := DEPTH;
-  else
-    if issued then
-      credits := credits - 1;
+  elsif stage_valid & !stage_final then
+    for l: lane_t do
+      stage_request[l] := stage_request[l] & !stage_grant[l];
     end;
-    if returned then
-      assert credits < DEPTH "credit count exceeds the FIFO depth";
-      credits := credits + 1;
+    grant_lanes(stage_grant, stage_final);
+  else
+    stage_valid := false;
+    stage_final := true;
+    undefine stage_sequence;
+    undefine stage_route;
+    undefine stage_request;
+    undefine stage_grant;
+    undefine stage_bank;
+  end;
+
+  -- PMU read credits
+  -- The count is held at zero while the registered enable is low, so a
+  -- pulse arriving then is dropped.
+  if !port_enable then
+    credit := 0;
+  else
+    if issue then
+      credit := credit - 1;
+    end;
+    if port_credit then
+      assert credit < DEPTH "PMU read credits exceed the FIFO depth";
+      credit := credit + 1;
     end;
   end;
 
-  -- register paths
-  i := RETURN_STAGES - 1;
-  while i > 0 do
-    return_path[i] := return_path[i - 1];
-    i := i - 1;
-  end;
-  return_path[0] := popped;
+  -- control registers towards the PMU
+  port_enable := slice_enable;
+  port_credit := slice_credit;
+  slice_enable := head_enable;
+  slice_credit := head_credit;
+  slice_select := head_select;
+  head_enable := open;
+  head_credit := pulse;
+  head_select := !idle;
 
-  i := ENABLE_STAGES - 1;
-  while i > 0 do
-    enable_path[i] := enable_path[i - 1];
-    i := i - 1;
+  -- route register, drain timer and idle flag
+  if close_event then
+    drain := DRAIN_CYCLES;
+    closes_left := closes_left - 1;
+  elsif drain != 0 then
+    drain := drain - 1;
   end;
-  enable_path[0] := route_on;
 
-  i := IDLE_STAGES - 1;
-  while i > 0 do
-    idle_path[i] := idle_path[i - 1];
-    i := i - 1;
+  if open_event then
+    idle := false;
+  elsif !open & drained then
+    idle := true;
   end;
-  idle_path[0] := idle;
 
-  -- head route register
-  -- After a drop the idle flag is ignored for ENABLE_STAGES + IDLE_STAGES - 1
-  -- cycles, because until then it can still show the PMU before it saw the drop.
-  if drain_wait > 0 then
-    drain_wait := drain_wait - 1;
-  end;
-  if command = DROP & route_on & route_changes > 0 then
-    route_on := false;
-    route_changes := route_changes - 1;
-    drain_wait := ENABLE_STAGES + IDLE_STAGES - 1;
-  elsif command = RAISE & !route_on & drained then
-    assert !issue_valid & !address_valid & !output_valid & fifo_count = 0 & !cluster_valid
-      "route raised before the old stream drained";
-    route_on := true;
+  if open_event then
+    open := true;
+    route := ROUTE_CLOSES - closes_left;
+  elsif close_event then
+    open := false;
   end;
 end;
 end;
 
 -- CREDIT LOOP
-invariant "credits never exceed the free FIFO entries"
-  read_enable() -> credits + vectors_in_flight() + fifo_count + pulses_in_flight() <= DEPTH;
+invariant "pending, pulses, credits, vectors in flight and FIFO entries fit the FIFO"
+  pending + pulses_in_flight() + credit + vectors_in_flight() + fifo_count <= DEPTH;
+
+-- ROUTE CHANGE
+invariant "an idle stream has nothing left of its last route"
+  idle -> !open & !port_enable & credit = 0 & !stage_valid & !read_valid & !rd_valid
+          & fifo_count = 0 & !out_valid;
+
+cover "the last vector of a closed route reaches the FIFO as the drain count ends"
+  !open & drain = 1 & rd_valid & slice_select;
+
+cover "a late credit pulse is dropped at the PMU"
+  port_credit & !port_enable;
+
+cover "the head FIFO fills"
+  fifo_count = DEPTH;
 
 -- PROGRESS
 liveness "every vector leaves the cluster"
   received = VECTORS;
+
+liveness "a closed stream returns to idle"
+  open | idle;
