@@ -341,6 +341,15 @@ module cl_switch (
                     drain <= drain - 4'd1;
             end
 
+            // The drain count has no spare cycle, so a vector reaching the
+            // FIFO of an idle stream shows a stage added without a count.
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (!(push & idle[k + 2]));
+                    assert (!(push & ~pop & (count == FIFO_DEPTH)));
+                end
+            end
+
             assign read_out_valid[k] = out_valid;
             assign read_out_data[256*k +: 256] = out_data;
             assign read_pulse[k] = pulse;
