@@ -43,7 +43,16 @@
     "instance": "dut.u_pmu0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=tokens",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=routes",
+      "+test=small",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -54,7 +54,16 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=tokens",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=routes",
+      "+test=small",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -29,8 +29,7 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # the spine slice beside the port edge registers the other end.
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.04, 0.60]
+input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
