@@ -7,7 +7,7 @@ THREADS ?= 8
 include flow/pmu.mk
 include flow/pmu_cluster.mk
 
-.PHONY: all model ci ci-signoff ci-flow signoff clean
+.PHONY: all model ci ci-signoff ci-flow check-pmu-floorplan check-selftest signoff clean
 
 all: top-place
 
@@ -23,8 +23,23 @@ ci-signoff:
 	signoff run signoff/pmu.toml --only lock,design,bench -j $(THREADS) --out build/ci/pmu
 	signoff run signoff/pmu_cluster.toml --only lock,design,bench -j $(THREADS) --out build/ci/pmu_cluster
 
-ci-flow: pmu-place
+ci-flow: pmu-place check-pmu-floorplan check-selftest
 	signoff run signoff/pmu.toml --early build/pmu/5_place.odb -j $(THREADS) --out build/ci/pmu_early
+
+# FLOORPLAN AND SCAN TARGETS
+check-pmu-floorplan: build/pmu/5_place.odb
+	CHECK_LEVEL=pmu CHECK_DB=build/pmu/5_place.odb CHECK_CHAINS=build/pmu/scan_chains.txt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a turned macro and a moved clock pin.
+check-selftest: build/pmu/5_place.odb
+	@mkdir -p build/ci
+	CHECK_DB=build/pmu/5_place.odb BROKEN_DB=build/ci/broken_pmu.odb \
+		openroad -no_init -no_splash -exit tests/cases/broken_floorplan.tcl
+	! CHECK_LEVEL=pmu CHECK_DB=build/ci/broken_pmu.odb CHECK_CHAINS=build/pmu/scan_chains.txt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/ci/broken_pmu.log 2>&1
+	grep -q "FAIL clock pin" build/ci/broken_pmu.log
+	grep -q "stands .* from the macro behind it" build/ci/broken_pmu.log
 
 clean:
 	rm -rf build/*

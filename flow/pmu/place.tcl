@@ -9,6 +9,9 @@ flow_read_sdc constraints/pmu.sdc
 kit_set_rc
 kit_set_dont_use
 
+# The PMU routes on M1 to M6, so that the top crosses it on M7.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 # GLOBAL PLACEMENT
 # The placer's own repairs are not kept, because they chain the buffers of
 # high-fanout nets (scan_en, rst_n) instead of building trees.
