@@ -17,6 +17,7 @@ set input_max 600
 set input_min 0
 set output_max 600
 set output_min 0
+set scan_enable_max 400
 
 # CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -59,5 +60,9 @@ set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $input_max $data_inputs
 set_input_delay {*}$outside -min $input_min $data_inputs
+
+# The scan enable fans out to every flop, so the top gives it an early
+# arrival (integration notes) and the PMU keeps the rest for its tree.
+set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
 set_output_delay {*}$outside -max $output_max [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]

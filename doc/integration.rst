@@ -94,7 +94,8 @@ configuration in    ``cfg_valid``, ``cfg_write``,             in    600     0
                     ``cfg_addr``, ``cfg_wdata``
 debug in            ``dbg_snapshot``, ``dbg_halt``            in    600     0
 reset               ``rst_n``                                 in    600     0
-scan in             ``scan_en``, ``scan_in``                  in    600     0
+scan enable         ``scan_en``                               in    400     0
+scan in             ``scan_in``                               in    600     0
 write credit        ``wr_credit``                             out   600     0
 read data           ``rd_valid``, ``rd_data``                 out   600     0
 tokens out          ``tk_full``, ``tk_free``                  out   600     0
@@ -175,10 +176,14 @@ Scan ports
 
 ``scan_in`` and ``scan_out`` pass between the cluster pins and the PMU
 without a register, and shift at 100 MHz. ``scan_en`` also passes without a
-register and is timed in ``func``. The far PMU is about 740 um of wire
-from the south-west pins, about 330 ps at SS, so the cluster's own input
-delay on ``scan_en`` must stay under about 200 ps to fit the PMU's 600 ps
-with the 60 ps of top skew.
+register and is timed in ``func``, where it reaches every flop of the PMU
+(about 4,700 scan-enable pins). Its budget is split so that each side has
+room for a tree. The cluster gives ``scan_en`` an input delay of 0 and its
+own tree delivers it to each PMU pin within 400 ps of the mean clock
+arrival (the far PMU is about 740 um of wire from the south-west pins,
+about 330 ps at SS). The PMU then keeps 570 ps for its own tree of four to
+five buffer levels. With 600 ps, as for the other inputs, the placed PMU
+missed by 64 ps on this tree alone.
 
 
 Power

@@ -25,11 +25,41 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # PORT BUDGETS
-# Derived in the integration notes: every PMU port is registered inside and
-# the spine slice beside the port edge registers the other end.
+# From the integration notes: every PMU port is registered inside and the
+# spine slice beside the port edge registers the other end. The scan enable
+# arrives through the top's own tree, so the base entry is its 400 ps and
+# every other group tightens it to 600 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "tk_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "dbg_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.60]
