@@ -52,7 +52,8 @@
       "+test=routes",
       "+test=small",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "macros": [

@@ -1,0 +1,63 @@
+#!/bin/sh
+# Usage: tb/run.sh [test[@seed] ...]   (default: every run)
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+# Behavioural model of the kit's clock gate, for simulation only
+cat > "$build/icg_model.v" <<'EOF'
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+  always @(*) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+
+rtl=$(ls "$root"/rtl/*.v)
+if [ -n "$TB_RTL" ]; then rtl=$TB_RTL; fi
+
+# TB_TRACE=1 adds a waveform dump for debugging, written to build/tb/trace.vcd
+top="--top-module tb_cluster"
+extra=""
+if [ -n "$TB_TRACE" ]; then
+  cat > "$build/trace_dump.sv" <<'EOF'
+module trace_dump;
+  initial begin
+    $dumpfile("build/tb/trace.vcd");
+    $dumpvars(0, tb_cluster);
+  end
+endmodule
+EOF
+  top="--trace -Wno-MULTITOP"
+  extra="$build/trace_dump.sv"
+fi
+
+verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  $top -Mdir "$build/obj" -o tb_cluster \
+  "$build/icg_model.v" "$root/rtl/model/fakeregfile_128x64.v" $rtl $extra \
+  "$root/model/ref/pmu_ref.sv" "$root/tb/tb_cluster.sv" > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+tests=${*:-"workload conflicts tokens ahb routes small reset_core reset_fabric random@1 random@2 random@3"}
+status=0
+for test in $tests; do
+  case $test in
+    *@*) args="+test=${test%@*} +seed=${test#*@}" ;;
+    *) args="+test=$test" ;;
+  esac
+  log=$build/$(echo "$test" | tr '@' '_').log
+  start=$(date +%s.%N)
+  (cd "$root" && "$build/obj/tb_cluster" $args +period_ns=1) > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  [ -n "$verdict" ] || verdict="no verdict"
+  printf '%-16s %6.1f s  %s\n' "$test" "$(echo "$end - $start" | bc)" "$verdict"
+  grep '^FIGURE' "$log" || true
+  case $verdict in "BENCH PASS") ;; *) status=1 ;; esac
+done
+exit $status
