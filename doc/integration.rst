@@ -142,9 +142,12 @@ head FIFO register clocked early against the PMU mean        60
 top side total                                               445
 ============================================================ ==========
 
-This leaves about 155 ps of the top's 600 ps, and the PMU keeps about
-200 ps of its 370 ps. A spine register on this path is one of the two
-reserved latency stages, for use if the routed merge is slower.
+This estimate left about 155 ps of the top's 600 ps. The placed top missed
+by about 600 ps on this merge, with the PMUs in arm order along the spine,
+so each slice now registers its PMU's read vector (the spine register, one
+of the two reserved latency stages) and the merge starts beside the PMU.
+The PMU's own share of the path then ends at the slice register, about
+20 um from its pins.
 
 Hold
 ~~~~

@@ -107,13 +107,16 @@ cycle write side                                   read side
       macro write
 2                                                  macro read, read crossbar, PMU output register
                                                    ``rd_data``
-3                                                  spine merge into the head's read FIFO
-4                                                  cluster output register ``vec_rdK_data``
+3                                                  spine register in the PMU's slice
+4                                                  spine merge into the head's read FIFO
+5                                                  cluster output register ``vec_rdK_data``
 ===== ============================================ =================================================
 
-Without conflicts, data leaves the cluster 4 cycles after its issue, against
-the specification's limit of 8. Two of the four spare cycles are reserved
-for timing, and the other two stay unused.
+Without conflicts, data leaves the cluster 5 cycles after its issue, against
+the specification's limit of 8. The plan reserved two stages for timing.
+The spine register is now in use, because the combinational merge from the
+PMU's output register missed by about 600 ps at placement (see the run
+records). The macro output register stays in reserve.
 
 ============================================ =========================== =========
 stage                                        register                    cycles
@@ -121,11 +124,11 @@ stage                                        register                    cycles
 issue                                        lane address register       0
 conflict check and grant                     macro read address          1
 macro read and read crossbar                 ``rd_data``                 2
-spine merge                                  head read FIFO              3
-output                                       ``vec_rdK_data``            4
+spine register                               slice read register         3
+spine merge                                  head read FIFO              4
+output                                       ``vec_rdK_data``            5
 reserved for timing                          macro output register       +1
-reserved for timing                          spine register              +1
-latest with both reserved stages                                         6
+latest with the reserved stage                                           6
 ============================================ =========================== =========
 
 A vector whose lanes fall k at a time on one bank takes k cycles in the
@@ -342,8 +345,7 @@ Credit loops
 Both PMU data ports use credits. A loop's length is the number of registers
 that a credit passes, from being spent until it can be spent again, and the
 full rate needs at least that many credits. The counts below follow the
-planned register list. They are checked against the RTL's register list at
-freeze, with every stage added for timing counted.
+RTL's register list.
 
 ==== ================================================================
 step write loop
@@ -353,31 +355,33 @@ step write loop
 3    PMU input register (``wr_valid``, ``wr_data``)
 4    ``pmu_wr_fifo`` entry
 5    issue pops the entry, PMU ``wr_credit`` register
-6    head credit counter
+6    spine slice return register
+7    head credit counter
 ==== ================================================================
 
-The write loop is 6 cycles, and 8 with a spine register each way.
-``pmu_wr_fifo`` has 8 entries and the head starts with 8 write credits per
-PMU, which covers both.
+The write loop is 7 cycles. ``pmu_wr_fifo`` has 8 entries and the head
+starts with 8 write credits per PMU, one more than the loop.
 
 ==== ================================================================
 step read loop
 ==== ================================================================
-1    issue register (credit spent)
-2    macro read address
-3    PMU output register ``rd_data``
-4    head read FIFO entry
-5    pop into the cluster output register, head credit register
-6    PMU ``rd_credit`` input register
-7    PMU credit counter
+1    head credit pulse register
+2    spine slice register
+3    PMU ``rd_credit`` input register
+4    PMU credit counter
+5    issue register (credit spent)
+6    conflict stage and macro read address
+7    PMU output register ``rd_data``
+8    spine register
+9    head read FIFO entry
+10   pop into the cluster output register
 ==== ================================================================
 
-The read loop is 7 cycles. The reserved stages (macro output register and
-spine register on the data, a spine register and a slice register on the
-returning credit) make it at most 11. Each read FIFO has D = 12 entries and
-grants 12 credits, one more than the longest loop. Because credits never
-exceed the free entries, the FIFO cannot overflow while the consumer holds
-``vec_rdK_ready`` low.
+The read loop is 10 cycles with the spine register, and 11 if the macro
+output register is ever added. Each read FIFO has D = 12 entries and grants
+12 credits, so the loop is covered with one entry to spare even then.
+Because credits never exceed the free entries, the FIFO cannot overflow
+while the consumer holds ``vec_rdK_ready`` low.
 
 Read routes
 ~~~~~~~~~~~
@@ -399,8 +403,8 @@ drain after a read route closes                                 cycles
 =============================================================== ======
 dropped enable reaches the PMU (head, slice and PMU registers)  3
 last vector issued on that edge, held by an eight-way conflict  7
-macro read address, PMU output register, head FIFO              3
-total                                                           13
+macro read address, PMU output, spine register, head FIFO       4
+total                                                           14
 =============================================================== ======
 
 Every stage added on these paths is added to the drain time. The credit
@@ -502,16 +506,18 @@ What the models showed:
   design keeps 4 bits because a pass can be shorter than its buffer. A run
   with one-vector passes and B = 4 overflows 4 bits only by never
   committing, which the commit rule above excludes.
-- The read loop is 5 registers plus the credit return, 7 cycles as
-  planned. The generator never waits for a credit at D >= 7 and does at
-  D = 6.
+- The read credit loop, counted register by register in the RTL, is 10
+  cycles with the spine register: the head's credit register, the slice
+  and PMU port registers, the PMU's credit count, issue, conflict stage,
+  PMU output, spine register, FIFO and the output register's pop. The
+  12 credits cover it with 2 to spare.
+- The drain time has no spare cycle. One cycle less lets the last vector
+  of a closed stream reach the FIFO in the cycle in which the stream reads
+  idle, and a route reopened then delivers it on the new route. The model
+  fails so at every size it was run at, and the head asserts that no
+  vector reaches an idle stream's FIFO.
 - A credit return longer than the enable path plus 2 lets a pulse of the
   old stream arrive after the new enable and add a credit.
-- A route raised before the old stream has drained lets the PMU hold fresh
-  credits while an old vector is still in the pipeline, and the FIFO
-  overflows. The model closes this with a registered idle flag from the
-  PMU. The design uses the drain time of the read routes instead, which the
-  model does not cover.
 
 Decisions taken in the models:
 
@@ -520,11 +526,11 @@ Decisions taken in the models:
   the bench tests that rule.
 - Dones and releases travel on separate paths, which allows every order
   that the shared ``tok_in`` link can produce.
-- The PMU's credit count is 0 while its read enable register is low and is
-  set to D when it rises. A credit pulse while the enable is low or in its
-  rising cycle is dropped.
-- The spine merge writes the FIFO combinationally in cycle 3, and the
-  spine register is one of the reserved stages.
+- The PMU's credit count is 0 while its registered read enable is low, and
+  credit pulses are dropped then. The head sends its 12 credits as pulses,
+  one a cycle, starting one cycle after the enable.
+- The head has no idle line from the PMU. It waits the drain time from the
+  register list instead.
 - The FIFO takes no write when it was full at the start of the cycle.
   There is no bypass.
 
@@ -542,10 +548,11 @@ Each counterexample is a test:
   passes with their dones until the write stream stalls. It expects Pd
   equal to the whole passes accepted, F = 4 and no error, and once reads
   resume, every pass in order with one full and one free event each.
-- A route raised too early cannot be reached through AHB route writes,
-  which are further apart than the drain time. It needs an assertion at
-  the head that a read enable never rises while the old stream may still
-  hold a vector.
+- A drain time one cycle short cannot be reached through AHB route
+  writes, which are further apart than the drain time, and the bench
+  passes with a drain time of 12. The head's assertion that no vector
+  reaches an idle stream's FIFO stands in for the test, and the model
+  proves the count.
 - A generator that does not stall while lanes replay loses a lane. The
   conflicts run reads continuously with two or more lanes on one bank, and
   checks every lane, the order, and that the replay counter rises by k - 1

@@ -1,4 +1,4 @@
-// Spine slice beside one PMU: its port registers and one stage of the read and configuration merge.
+// Spine slice beside one PMU: its port registers, the spine read register and one stage of the read and configuration merge.
 module cl_spine_slice (
     input              clk,
     input              rst_n,            // core reset, head stage
@@ -162,11 +162,37 @@ module cl_spine_slice (
         cfg_rdata <= pmu_cfg_rdata;
     end
 
+    // SPINE REGISTER
+    // The read vector is registered beside the PMU, so that the merge along
+    // the spine starts from here and not from inside the PMU. The register
+    // follows rd_data one cycle past rd_valid to take the PMU's zero.
+    reg         rd_valid;
+    reg [255:0] rd_data;
+    wire        read_clock;
+
+    clock_gate u_read_gate (
+        .CLK  (clk),
+        .ENA  (pmu_rd_valid | rd_valid | ~rst_n),
+        .SE   (scan_en),
+        .GCLK (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        rd_data <= pmu_rd_data;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            rd_valid <= 1'b0;
+        else
+            rd_valid <= pmu_rd_valid;
+    end
+
     // MERGE
-    assign rd_bus0_valid_out = rd_bus0_valid_in | (pmu_rd_valid & rd_select[0]);
-    assign rd_bus0_data_out = rd_bus0_data_in | (pmu_rd_data & {256{rd_select[0]}});
-    assign rd_bus1_valid_out = rd_bus1_valid_in | (pmu_rd_valid & rd_select[1]);
-    assign rd_bus1_data_out = rd_bus1_data_in | (pmu_rd_data & {256{rd_select[1]}});
+    assign rd_bus0_valid_out = rd_bus0_valid_in | (rd_valid & rd_select[0]);
+    assign rd_bus0_data_out = rd_bus0_data_in | (rd_data & {256{rd_select[0]}});
+    assign rd_bus1_valid_out = rd_bus1_valid_in | (rd_valid & rd_select[1]);
+    assign rd_bus1_data_out = rd_bus1_data_in | (rd_data & {256{rd_select[1]}});
 
     assign cfg_ack_out = cfg_ack_in | cfg_ack;
     assign cfg_error_out = cfg_error_in | cfg_error;
