@@ -4,7 +4,7 @@ const
   BANKS: 2;
   PATTERNS: 4;                         -- BANKS to the power LANES
   DEPTH: 2;                            -- head read FIFO entries and credit pulses per open
-  DRAIN_CYCLES: 7;                     -- 3 enable stages, LANES - 1 replays, 3 registers
+  DRAIN_CYCLES: 8;                     -- 3 enable stages, LANES - 1 replays, 4 registers
   VECTORS: 5;                          -- vectors issued in all
   ROUTE_CLOSES: 2;
 
@@ -73,6 +73,10 @@ var
   rd_valid: boolean;
   rd_vector: vector_t;
 
+  -- SPINE REGISTER IN THE SLICE
+  spine_valid: boolean;
+  spine_vector: vector_t;
+
   -- CONSUMER
   received: 0..VECTORS;
 
@@ -86,13 +90,14 @@ begin
   return n;
 end;
 
-function vectors_in_flight(): 0..3;
-var n: 0..3;
+function vectors_in_flight(): 0..4;
+var n: 0..4;
 begin
   n := 0;
   if stage_valid then n := n + 1; end;
   if read_valid & read_last then n := n + 1; end;
   if rd_valid then n := n + 1; end;
+  if spine_valid then n := n + 1; end;
   return n;
 end;
 
@@ -167,6 +172,9 @@ begin
   rd_valid := false;
   undefine rd_vector;
 
+  spine_valid := false;
+  undefine spine_vector;
+
   received := 0;
 end;
 
@@ -196,11 +204,11 @@ begin
   pulse := granting & pending != 0;
   leaving := out_valid & ready;
   pop := fifo_count != 0 & (!out_valid | ready);
-  push := rd_valid & slice_select;
+  push := spine_valid & slice_select;
   issue := choice < PATTERNS & port_enable & credit != 0
            & (!stage_valid | stage_final) & next_sequence < VECTORS;
 
-  assert !(rd_valid & !slice_select) "vector dropped at the spine merge";
+  assert !(spine_valid & !slice_select) "vector dropped at the spine merge";
 
   -- consumer
   if leaving then
@@ -228,7 +236,7 @@ begin
 
   if push then
     assert fifo_before < DEPTH | pop "head read FIFO overflows";
-    fifo[fifo_count] := rd_vector;
+    fifo[fifo_count] := spine_vector;
     fifo_count := fifo_count + 1;
   end;
 
@@ -247,6 +255,14 @@ begin
     end;
   end;
   granting := open;
+
+  -- spine register
+  spine_valid := rd_valid;
+  if rd_valid then
+    spine_vector := rd_vector;
+  else
+    undefine spine_vector;
+  end;
 
   -- PMU lane holding and output registers
   if read_valid & !read_last then
@@ -369,10 +385,10 @@ invariant "pending, pulses, credits, vectors in flight and FIFO entries fit the 
 -- ROUTE CHANGE
 invariant "an idle stream has nothing left of its last route"
   idle -> !open & !port_enable & credit = 0 & !stage_valid & !read_valid & !rd_valid
-          & fifo_count = 0 & !out_valid;
+          & !spine_valid & fifo_count = 0 & !out_valid;
 
 cover "the last vector of a closed route reaches the FIFO as the drain count ends"
-  !open & drain = 1 & rd_valid & slice_select;
+  !open & drain = 1 & spine_valid & slice_select;
 
 cover "a late credit pulse is dropped at the PMU"
   port_credit & !port_enable;

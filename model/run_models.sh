@@ -55,9 +55,9 @@ check buffers_in_flight buffers.m BUFFERS=4 VECTORS=4 PASSES=8 WRITE_PATH=12 DON
 # READ PIPELINE, CREDIT PULSES AND ROUTE DRAIN
 check read_pipe read_pipe.m
 
-# The drain count covers 3 enable stages, LANES - 1 replays and 3 registers.
-check read_pipe_three_lanes read_pipe.m LANES=3 PATTERNS=8 DRAIN_CYCLES=8
-check read_pipe_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 DRAIN_CYCLES=13
+# The drain count covers 3 enable stages, LANES - 1 replays and 4 registers.
+check read_pipe_three_lanes read_pipe.m LANES=3 PATTERNS=8 DRAIN_CYCLES=9
+check read_pipe_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 DRAIN_CYCLES=14
 
 # Credit count and FIFO depth of the RTL
 check read_pipe_full_depth read_pipe.m DEPTH=12 VECTORS=13 ROUTE_CLOSES=1
