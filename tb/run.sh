@@ -1,9 +1,10 @@
 #!/bin/sh
 # Usage: tb/run.sh [test[@seed] ...]   (default: every run)
+# TB_BUILD names the build folder (default build/tb), TB_RTL replaces the RTL file list
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${TB_BUILD:-$root/build/tb}
 mkdir -p "$build"
 export TMPDIR=/tmp
 
@@ -21,15 +22,15 @@ EOF
 rtl=$(ls "$root"/rtl/*.v)
 if [ -n "$TB_RTL" ]; then rtl=$TB_RTL; fi
 
-# TB_TRACE=1 adds a waveform dump for debugging, written to build/tb/trace.vcd
+# TB_TRACE=1 adds a waveform dump for debugging, written to trace.vcd in the build folder
 top="--top-module tb_cluster"
 extra=""
 if [ -n "$TB_TRACE" ]; then
-  cat > "$build/trace_dump.sv" <<'EOF'
+  cat > "$build/trace_dump.sv" <<EOF
 module trace_dump;
   initial begin
-    $dumpfile("build/tb/trace.vcd");
-    $dumpvars(0, tb_cluster);
+    \$dumpfile("$build/trace.vcd");
+    \$dumpvars(0, tb_cluster);
   end
 endmodule
 EOF

@@ -1489,6 +1489,7 @@ module tb_cluster;
       start_accepted(4, 1, 4096, make_pattern(2047, 0, 4095, 2047, 2), make_pattern(4095, -1, 1, -2, 4, -1000, 4));
       start_accepted(5, 2, 2048, make_pattern(0, 255, 1, 1, 255), make_pattern(2047, -255, 1, -1, 255));
       for (int p = 0; p < 8; p++) start_check_sweep(p);
+      for (int p = 0; p < 8; p++) start_check_terms(p, p == 2 || p == 5);
 
       // halt one PMU under traffic, snapshot and release it
       configure_pmu(0, 4, 128, unit16, unit16);
@@ -1570,7 +1571,101 @@ module tb_cluster;
       ahb_check(REG_HALT);
       ahb_write(REG_HALT, 0);
       close_all_routes();
+      snapshot_every_pmu();
       check_all_events();
+    endtask
+
+    // one-vector passes, each sent only once the full event of the one before has come out
+    task automatic fill_one_at_a_time(int p, int k);
+      int full_before;
+      longint sent;
+      for (int pass = 0; pass < 4; pass++) begin
+        full_before = events_seen[p][0];
+        queue_vector(k, random_vector(), FLAG_LAST | FLAG_DONE_AFTER);
+        sent = cycle;
+        while (events_seen[p][0] == full_before) begin
+          @(posedge clk);
+          if (cycle - sent > 400) fail($sformatf("PMU %0d: lone one-vector pass %0d not committed", p, pass));
+        end
+      end
+      check_pmu_status(p);
+    endtask
+
+    // Every PMU takes the snapshot halted, with four buffers committed under the halt, and the
+    // traffic after it leaves the shadow copies alone. The model has no halted read side, so the
+    // halted status is judged here and not by the model.
+    task automatic snapshot_every_pmu();
+      pattern single = make_pattern(0, 1, 1);
+      bit [31:0] at_snapshot [8][12];
+      bit [31:0] state;
+      bit [31:0] shadow [12];
+      bit [31:0] live;
+      int four_unread = 0;
+      int compared [3] = '{0, 5, 6};
+
+      // written passes, then their dones under halt
+      for (int p = 0; p < 8; p++) begin
+        configure_pmu(p, 4, 32, single, single);
+        open_write_route(p % 2, p);
+        fill_one_at_a_time(p, p % 2);
+        stop_pmu(p);
+        start_pmu(p);
+        for (int i = 0; i < 4; i++) queue_pass(p % 2, p, 0);
+        wait_quiet();
+        close_write_route(p % 2);
+      end
+      ahb_write(REG_HALT, 32'hFF);
+      for (int p = 0; p < 8; p++) for (int i = 0; i < 4; i++) queue_token(p, 0);
+      wait_quiet();
+
+      // the merge carries STATE bit 14 (U = 4) from every slice
+      for (int p = 0; p < 8; p++) begin
+        ahb_clear();
+        for (int offset = PMU_STATE; offset <= PMU_CHECK; offset += 4) ahb_add(0, pmu_address(p, offset), 0, offset == PMU_STATE ? NONSEQ : SEQ, 3'b010, INCR, CHECK_NONE);
+        ahb_execute();
+        for (int r = 0; r < 12; r++) at_snapshot[p][r] = result_rdata[r];
+        state = at_snapshot[p][0];
+        if (state[1:0] != 2'b11 || state[8:6] != 4 || state[11:9] != 0 || state[14:12] < 3 || state[14:12] > 4 || state[23:16] != 0)
+          fail($sformatf("PMU %0d halted with four committed buffers: STATE %h", p, state));
+        if (at_snapshot[p][5] != 4 || at_snapshot[p][6] != 0) fail($sformatf("PMU %0d halted: EV_WR %0d EV_RD %0d", p, at_snapshot[p][5], at_snapshot[p][6]));
+        if (state[14:12] == 4) four_unread++;
+      end
+      $display("%0d of 8 halted PMUs show four committed buffers unread", four_unread);
+      ahb_write(REG_SNAPSHOT, 1);
+      cl.snapshot(0);
+      ahb_write(REG_HALT, 0);
+
+      // traffic after the snapshot
+      for (int p = 0; p < 8; p += 2) begin
+        open_pair(p, 0, 0);
+        open_pair(p + 1, 1, 1);
+        for (int i = 0; i < 2; i++) begin
+          queue_pass(0, p);
+          queue_pass(1, p + 1);
+        end
+        wait_reads(p, 6);
+        wait_reads(p + 1, 6);
+        wait_quiet();
+        check_pmu(p);
+        check_pmu(p + 1);
+        close_all_routes();
+      end
+
+      // the stall counters are left out, since a halted side may or may not count as stalled
+      for (int p = 0; p < 8; p++) begin
+        ahb_clear();
+        for (int offset = PMU_SHADOW; offset <= 'hAC; offset += 4) ahb_add(0, pmu_address(p, offset), 0, offset == PMU_SHADOW ? NONSEQ : SEQ, 3'b010, INCR);
+        ahb_execute();
+        for (int r = 0; r < 12; r++) begin
+          shadow[r] = result_rdata[r];
+          if (r != 8 && r != 9 && shadow[r] != at_snapshot[p][r])
+            fail($sformatf("%s reads %h, %h at the snapshot", register_name(pmu_address(p, PMU_SHADOW + 4 * r)), shadow[r], at_snapshot[p][r]));
+        end
+        foreach (compared[i]) begin
+          ahb_read(pmu_address(p, PMU_STATE + 4 * compared[i]), live);
+          if (live == shadow[compared[i]]) fail($sformatf("%s: shadow and live both read %h", register_name(pmu_address(p, PMU_STATE + 4 * compared[i])), live));
+        end
+      end
     endtask
 
     task automatic start_refused(int p, int buffers, int size, pattern wp, pattern rp);
@@ -1611,6 +1706,52 @@ module tb_cluster;
       if (cl.pmu[p].run) fail($sformatf("start check sweep: PMU %0d started", p));
       start_pmu(p);
       stop_pmu(p);
+    endtask
+
+    // Term d of the pattern reaches one word past the buffer, while the other counts would keep it in
+    // with the same stride. With fits, a stride or count one step smaller keeps it in.
+    function automatic pattern term_pattern(int d, bit negative, bit fits);
+      int reach = fits ? 8 : 9;
+      case (d)
+        0: return negative ? make_pattern(124, -reach, 2, 1, 2, 1, 3) : make_pattern(0, reach, 2, 1, 2, 1, 3);
+        1: return negative ? make_pattern(119, 1, 1, -15, reach, 1, 2) : make_pattern(0, 1, 1, 15, reach, 1, 2);
+        default: return negative ? make_pattern(119, 1, 1, 1, 2, -15, reach) : make_pattern(0, 1, 1, 1, 2, 15, reach);
+      endcase
+    endfunction
+
+    task automatic start_check_terms(int p, bit with_fits);
+      pattern legal = make_pattern(0, 1, 16);
+      pattern tested;
+      bit [31:0] base;
+      program_pmu(p, 1, 128, legal, legal);
+      for (int side = 0; side < 2; side++) begin
+        base = pmu_address(p, side == 0 ? PMU_WR_BASE : PMU_RD_BASE);
+        for (int d = 0; d < 3; d++) begin
+          for (int negative = 0; negative < 2; negative++) begin
+            for (int fits = 0; fits <= int'(with_fits); fits++) begin
+              tested = term_pattern(d, negative, fits);
+              ahb_clear();
+              ahb_add(1, base, tested.base_word(), NONSEQ, 3'b010, INCR);
+              for (int i = 0; i < 3; i++) ahb_add(1, base + 4 + 4 * i, tested.dim_word(i), SEQ, 3'b010, INCR);
+              ahb_execute();
+              if (fits) begin
+                start_pmu(p);
+                ahb_write(pmu_address(p, PMU_CTRL), 0);
+              end
+              else begin
+                ahb_write(pmu_address(p, PMU_CTRL), 1);
+                if (cl.pmu[p].run) fail("start check terms: the model accepted a case meant to be refused");
+                ahb_check(pmu_address(p, PMU_CHECK));
+              end
+            end
+          end
+        end
+        ahb_clear();
+        ahb_add(1, base, legal.base_word(), NONSEQ, 3'b010, INCR);
+        for (int i = 0; i < 3; i++) ahb_add(1, base + 4 + 4 * i, legal.dim_word(i), SEQ, 3'b010, INCR);
+        ahb_execute();
+      end
+      if (cl.pmu[p].run) fail($sformatf("start check terms: PMU %0d left running", p));
     endtask
 
     task automatic start_accepted(int p, int buffers, int size, pattern wp, pattern rp);
