@@ -1,5 +1,7 @@
 // Spine slice beside one PMU: its port registers, the spine read register and one stage of the read and configuration merge.
-module cl_spine_slice (
+module cl_spine_slice #(
+    parameter MERGE_REGISTER = 0         // register the merge leaving this slice
+) (
     input              clk,
     input              rst_n,            // core reset, head stage
     input              scan_en,
@@ -189,13 +191,85 @@ module cl_spine_slice (
     end
 
     // MERGE
-    assign rd_bus0_valid_out = rd_bus0_valid_in | (rd_valid & rd_select[0]);
-    assign rd_bus0_data_out = rd_bus0_data_in | (rd_data & {256{rd_select[0]}});
-    assign rd_bus1_valid_out = rd_bus1_valid_in | (rd_valid & rd_select[1]);
-    assign rd_bus1_data_out = rd_bus1_data_in | (rd_data & {256{rd_select[1]}});
+    wire         merge0_valid = rd_bus0_valid_in | (rd_valid & rd_select[0]);
+    wire [255:0] merge0_data = rd_bus0_data_in | (rd_data & {256{rd_select[0]}});
+    wire         merge1_valid = rd_bus1_valid_in | (rd_valid & rd_select[1]);
+    wire [255:0] merge1_data = rd_bus1_data_in | (rd_data & {256{rd_select[1]}});
+    wire         merge_ack = cfg_ack_in | cfg_ack;
+    wire         merge_error = cfg_error_in | cfg_error;
+    wire [31:0]  merge_rdata = cfg_rdata_in | cfg_rdata;
 
-    assign cfg_ack_out = cfg_ack_in | cfg_ack;
-    assign cfg_error_out = cfg_error_in | cfg_error;
-    assign cfg_rdata_out = cfg_rdata_in | cfg_rdata;
+    generate
+        if (MERGE_REGISTER) begin : g_merge_register
+            // Half way along a long arm the merge is registered, so that
+            // no path spans the whole arm. Data registers follow the merge
+            // one cycle past its valid to take the zero behind it.
+            reg         bus0_valid;
+            reg         bus1_valid;
+            reg [255:0] bus0_data;
+            reg [255:0] bus1_data;
+            reg         ack;
+            reg         error;
+            reg [31:0]  rdata;
+            wire        bus0_clock;
+            wire        bus1_clock;
+
+            clock_gate u_bus0_gate (
+                .CLK  (clk),
+                .ENA  (merge0_valid | bus0_valid | ~rst_n),
+                .SE   (scan_en),
+                .GCLK (bus0_clock)
+            );
+
+            clock_gate u_bus1_gate (
+                .CLK  (clk),
+                .ENA  (merge1_valid | bus1_valid | ~rst_n),
+                .SE   (scan_en),
+                .GCLK (bus1_clock)
+            );
+
+            always @(posedge bus0_clock) begin
+                bus0_data <= merge0_data;
+            end
+
+            always @(posedge bus1_clock) begin
+                bus1_data <= merge1_data;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bus0_valid <= 1'b0;
+                    bus1_valid <= 1'b0;
+                    ack <= 1'b0;
+                    error <= 1'b0;
+                end else begin
+                    bus0_valid <= merge0_valid;
+                    bus1_valid <= merge1_valid;
+                    ack <= merge_ack;
+                    error <= merge_error;
+                end
+            end
+
+            always @(posedge clk) begin
+                rdata <= merge_rdata;
+            end
+
+            assign rd_bus0_valid_out = bus0_valid;
+            assign rd_bus0_data_out = bus0_data;
+            assign rd_bus1_valid_out = bus1_valid;
+            assign rd_bus1_data_out = bus1_data;
+            assign cfg_ack_out = ack;
+            assign cfg_error_out = error;
+            assign cfg_rdata_out = rdata;
+        end else begin : g_merge_wire
+            assign rd_bus0_valid_out = merge0_valid;
+            assign rd_bus0_data_out = merge0_data;
+            assign rd_bus1_valid_out = merge1_valid;
+            assign rd_bus1_data_out = merge1_data;
+            assign cfg_ack_out = merge_ack;
+            assign cfg_error_out = merge_error;
+            assign cfg_rdata_out = merge_rdata;
+        end
+    endgenerate
 
 endmodule

@@ -52,9 +52,9 @@ module cl_switch (
     // Cycles from a read route closing until its last vector is in the FIFO:
     // head enable register, slice register and PMU port register (3), a last
     // vector issued on that edge and held 7 cycles by an eight-way bank
-    // conflict (7), then macro read address, PMU output, spine and FIFO
-    // registers (4).
-    localparam DRAIN_CYCLES = 4'd14;
+    // conflict (7), then macro read address, PMU output, spine register, the
+    // merge register of the south arm and the FIFO (5).
+    localparam DRAIN_CYCLES = 4'd15;
 
     localparam [3:0] FIFO_DEPTH = 4'd12;
     localparam [3:0] WRITE_CREDITS = 4'd8;

@@ -126,6 +126,17 @@ module pmu_cluster (
     assign cfg_chain_error[8] = 1'b0;
     assign cfg_chain_rdata[287:256] = 32'd0;
 
+    // The merge runs in two chains, one along each arm: u_slice4 to u_slice0
+    // in the south arm and u_slice7 to u_slice5 in the north arm. Each chain
+    // follows its arm towards the head, which takes the OR of both.
+    wire         rd_head0_valid = rd_chain0_valid[0] | rd_chain0_valid[5];
+    wire [255:0] rd_head0_data = rd_chain0_data[255:0] | rd_chain0_data[1535:1280];
+    wire         rd_head1_valid = rd_chain1_valid[0] | rd_chain1_valid[5];
+    wire [255:0] rd_head1_data = rd_chain1_data[255:0] | rd_chain1_data[1535:1280];
+    wire         cfg_head_ack = cfg_chain_ack[0] | cfg_chain_ack[5];
+    wire         cfg_head_error = cfg_chain_error[0] | cfg_chain_error[5];
+    wire [31:0]  cfg_head_rdata = cfg_chain_rdata[31:0] | cfg_chain_rdata[191:160];
+
     // PMU PORTS
     wire [7:0]    pmu_rst_n;
     wire [7:0]    pmu_wr_valid;
@@ -185,10 +196,10 @@ module pmu_cluster (
         .wr_bus1_valid  (wr_bus1_valid),
         .wr_bus1_data   (wr_bus1_data),
         .wr_credit      (wr_credit),
-        .rd_bus0_valid  (rd_chain0_valid[0]),
-        .rd_bus0_data   (rd_chain0_data[255:0]),
-        .rd_bus1_valid  (rd_chain1_valid[0]),
-        .rd_bus1_data   (rd_chain1_data[255:0]),
+        .rd_bus0_valid  (rd_head0_valid),
+        .rd_bus0_data   (rd_head0_data),
+        .rd_bus1_valid  (rd_head1_valid),
+        .rd_bus1_data   (rd_head1_data),
         .rd_enable      (rd_enable),
         .rd_credit      (rd_credit),
         .rd_select0     (rd_select0),
@@ -245,9 +256,9 @@ module pmu_cluster (
         .pmu_cfg_write (cfg_write),
         .pmu_cfg_addr  (cfg_addr),
         .pmu_cfg_wdata (cfg_wdata),
-        .pmu_cfg_ack   (cfg_chain_ack[0]),
-        .pmu_cfg_error (cfg_chain_error[0]),
-        .pmu_cfg_rdata (cfg_chain_rdata[31:0]),
+        .pmu_cfg_ack   (cfg_head_ack),
+        .pmu_cfg_error (cfg_head_error),
+        .pmu_cfg_rdata (cfg_head_rdata),
         .snapshot      (snapshot),
         .halt          (halt),
         .dbg_error     (dbg_error),
@@ -504,7 +515,9 @@ module pmu_cluster (
         .scan_out     (scan_out[15:8])
     );
 
-    cl_spine_slice u_slice2 (
+    cl_spine_slice #(
+        .MERGE_REGISTER (1)
+    ) u_slice2 (
         .clk               (clk),
         .rst_n             (reset_head_n),
         .scan_en           (scan_en),
@@ -707,17 +720,17 @@ module pmu_cluster (
         .tk_full_out       (tk_full[4]),
         .tk_free_out       (tk_free[4]),
         .dbg_error_out     (dbg_error[4]),
-        .rd_bus0_valid_in  (rd_chain0_valid[5]),
-        .rd_bus0_data_in   (rd_chain0_data[1535:1280]),
-        .rd_bus1_valid_in  (rd_chain1_valid[5]),
-        .rd_bus1_data_in   (rd_chain1_data[1535:1280]),
+        .rd_bus0_valid_in  (1'b0),
+        .rd_bus0_data_in   (256'd0),
+        .rd_bus1_valid_in  (1'b0),
+        .rd_bus1_data_in   (256'd0),
         .rd_bus0_valid_out (rd_chain0_valid[4]),
         .rd_bus0_data_out  (rd_chain0_data[1279:1024]),
         .rd_bus1_valid_out (rd_chain1_valid[4]),
         .rd_bus1_data_out  (rd_chain1_data[1279:1024]),
-        .cfg_ack_in        (cfg_chain_ack[5]),
-        .cfg_error_in      (cfg_chain_error[5]),
-        .cfg_rdata_in      (cfg_chain_rdata[191:160]),
+        .cfg_ack_in        (1'b0),
+        .cfg_error_in      (1'b0),
+        .cfg_rdata_in      (32'd0),
         .cfg_ack_out       (cfg_chain_ack[4]),
         .cfg_error_out     (cfg_chain_error[4]),
         .cfg_rdata_out     (cfg_chain_rdata[159:128]),
