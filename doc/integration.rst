@@ -147,7 +147,10 @@ by about 600 ps on this merge, with the PMUs in arm order along the spine,
 so each slice now registers its PMU's read vector (the spine register, one
 of the two reserved latency stages) and the merge starts beside the PMU.
 The PMU's own share of the path then ends at the slice register, about
-20 um from its pins.
+20 um from its pins. The merge also runs in one chain per arm, because the
+single chain from ``u_slice7`` crossed from the north arm's west end to the
+south arm's east end, and ``u_slice2`` registers the south chain half way.
+The configuration read data follows the same two chains.
 
 Hold
 ~~~~

@@ -99,8 +99,9 @@ pattern reads, in issue order.
   buffer has room. After a route closes, vectors already accepted still go
   to the old PMU.
 - The read latency, from the read generator's issue of a vector to the
-  cycle in which ``vec_rdK_valid`` shows it, is 5 cycles without bank
-  conflicts and with ``vec_rdK_ready`` high. The specification's limit is 8.
+  cycle in which ``vec_rdK_valid`` shows it, is 5 cycles for PMUs 0, 1 and
+  5 to 7 and 6 cycles for PMUs 2 to 4, without bank conflicts and with
+  ``vec_rdK_ready`` high. The specification's limit is 8.
 - Each PMU sustains one vector written and one read per cycle (32 GB/s each
   way) for unit, odd and stride-2 patterns with buffers of at least the
   minimum full-rate size, while both streams each way run at once.

@@ -108,15 +108,22 @@ cycle write side                                   read side
 2                                                  macro read, read crossbar, PMU output register
                                                    ``rd_data``
 3                                                  spine register in the PMU's slice
-4                                                  spine merge into the head's read FIFO
-5                                                  cluster output register ``vec_rdK_data``
+4                                                  spine merge into the head's read FIFO (PMUs 2 to 4:
+                                                   merge register in ``u_slice2``)
+5                                                  cluster output register ``vec_rdK_data`` (PMUs 2 to
+                                                   4: head read FIFO)
+6                                                  PMUs 2 to 4: cluster output register
 ===== ============================================ =================================================
 
-Without conflicts, data leaves the cluster 5 cycles after its issue, against
-the specification's limit of 8. The plan reserved two stages for timing.
-The spine register is now in use, because the combinational merge from the
-PMU's output register missed by about 600 ps at placement (see the run
-records). The macro output register stays in reserve.
+Without conflicts, data leaves the cluster 5 cycles after its issue, or 6
+for PMUs 2 to 4, against the specification's limit of 8. The plan reserved
+two stages for timing and allowed nothing else. Placement showed that the
+combinational merge along the spine missed by about 600 ps, so the spine
+register is now in use, and the merge runs in one chain per arm, with the
+long south chain registered once more in ``u_slice2`` (see the run
+records). That second register is a stage the plan did not reserve. It
+takes one of the four spare cycles, and the macro output register stays in
+reserve, so the worst case with it would be 7.
 
 ============================================ =========================== =========
 stage                                        register                    cycles
@@ -125,10 +132,11 @@ issue                                        lane address register       0
 conflict check and grant                     macro read address          1
 macro read and read crossbar                 ``rd_data``                 2
 spine register                               slice read register         3
+south-arm merge (PMUs 2 to 4 only)           ``u_slice2`` merge register +1
 spine merge                                  head read FIFO              4
 output                                       ``vec_rdK_data``            5
 reserved for timing                          macro output register       +1
-latest with the reserved stage                                           6
+latest, PMUs 2 to 4 with the reserved stage                              7
 ============================================ =========================== =========
 
 A vector whose lanes fall k at a time on one bank takes k cycles in the
@@ -377,9 +385,10 @@ step read loop
 10   pop into the cluster output register
 ==== ================================================================
 
-The read loop is 10 cycles with the spine register, and 11 if the macro
-output register is ever added. Each read FIFO has D = 12 entries and grants
-12 credits, so the loop is covered with one entry to spare even then.
+The read loop is 10 cycles with the spine register, and 11 for PMUs 2 to
+4, whose merge is registered once more in ``u_slice2``. Each read FIFO has
+D = 12 entries and grants 12 credits, so every loop is covered, with no
+entry to spare for PMUs 2 to 4 if the macro output register is ever added.
 Because credits never exceed the free entries, the FIFO cannot overflow
 while the consumer holds ``vec_rdK_ready`` low.
 
@@ -404,8 +413,11 @@ drain after a read route closes                                 cycles
 dropped enable reaches the PMU (head, slice and PMU registers)  3
 last vector issued on that edge, held by an eight-way conflict  7
 macro read address, PMU output, spine register, head FIFO       4
-total                                                           14
+merge register of the south arm (PMUs 2 to 4)                   1
+total                                                           15
 =============================================================== ======
+
+The head uses the longest drain time for every PMU.
 
 Every stage added on these paths is added to the drain time. The credit
 pulses of the old stream stop when the route closes and reach the PMU
