@@ -4,7 +4,8 @@ const
   BANKS: 2;
   PATTERNS: 4;                         -- BANKS to the power LANES
   DEPTH: 2;                            -- head read FIFO entries and credit pulses per open
-  DRAIN_CYCLES: 8;                     -- 3 enable stages, LANES - 1 replays, 4 registers
+  MERGE_STAGES: 1;                     -- merge registers between the spine register and the FIFO, 0 or 1
+  DRAIN_CYCLES: 9;                     -- 3 enable stages, LANES - 1 replays, 4 registers, MERGE_STAGES
   VECTORS: 5;                          -- vectors issued in all
   ROUTE_CLOSES: 2;
 
@@ -77,6 +78,10 @@ var
   spine_valid: boolean;
   spine_vector: vector_t;
 
+  -- MERGE REGISTER OF A LONG ARM
+  merge_valid: boolean;
+  merge_vector: vector_t;
+
   -- CONSUMER
   received: 0..VECTORS;
 
@@ -90,15 +95,26 @@ begin
   return n;
 end;
 
-function vectors_in_flight(): 0..4;
-var n: 0..4;
+function vectors_in_flight(): 0..5;
+var n: 0..5;
 begin
   n := 0;
   if stage_valid then n := n + 1; end;
   if read_valid & read_last then n := n + 1; end;
   if rd_valid then n := n + 1; end;
   if spine_valid then n := n + 1; end;
+  if merge_valid then n := n + 1; end;
   return n;
+end;
+
+-- FIFO WRITE FROM THE MERGE
+function fifo_write(): boolean;
+begin
+  if MERGE_STAGES = 0 then
+    return spine_valid & slice_select;
+  else
+    return merge_valid;
+  end;
 end;
 
 -- BANK GRANT, lowest requesting lane wins
@@ -127,6 +143,7 @@ begin
     patterns := patterns * BANKS;
   end;
   assert patterns = PATTERNS "PATTERNS must be BANKS to the power LANES";
+  assert MERGE_STAGES <= 1 "MERGE_STAGES must be 0 or 1";
 
   open := false;
   idle := true;
@@ -175,6 +192,9 @@ begin
   spine_valid := false;
   undefine spine_vector;
 
+  merge_valid := false;
+  undefine merge_vector;
+
   received := 0;
 end;
 
@@ -204,7 +224,7 @@ begin
   pulse := granting & pending != 0;
   leaving := out_valid & ready;
   pop := fifo_count != 0 & (!out_valid | ready);
-  push := spine_valid & slice_select;
+  push := fifo_write();
   issue := choice < PATTERNS & port_enable & credit != 0
            & (!stage_valid | stage_final) & next_sequence < VECTORS;
 
@@ -236,7 +256,11 @@ begin
 
   if push then
     assert fifo_before < DEPTH | pop "head read FIFO overflows";
-    fifo[fifo_count] := spine_vector;
+    if MERGE_STAGES = 0 then
+      fifo[fifo_count] := spine_vector;
+    else
+      fifo[fifo_count] := merge_vector;
+    end;
     fifo_count := fifo_count + 1;
   end;
 
@@ -255,6 +279,16 @@ begin
     end;
   end;
   granting := open;
+
+  -- merge register
+  if MERGE_STAGES = 1 then
+    merge_valid := spine_valid & slice_select;
+    if merge_valid then
+      merge_vector := spine_vector;
+    else
+      undefine merge_vector;
+    end;
+  end;
 
   -- spine register
   spine_valid := rd_valid;
@@ -385,10 +419,10 @@ invariant "pending, pulses, credits, vectors in flight and FIFO entries fit the 
 -- ROUTE CHANGE
 invariant "an idle stream has nothing left of its last route"
   idle -> !open & !port_enable & credit = 0 & !stage_valid & !read_valid & !rd_valid
-          & !spine_valid & fifo_count = 0 & !out_valid;
+          & !spine_valid & !merge_valid & fifo_count = 0 & !out_valid;
 
 cover "the last vector of a closed route reaches the FIFO as the drain count ends"
-  !open & drain = 1 & spine_valid & slice_select;
+  !open & drain = 1 & fifo_write();
 
 cover "a late credit pulse is dropped at the PMU"
   port_credit & !port_enable;

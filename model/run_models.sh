@@ -53,11 +53,18 @@ check buffers buffers.m
 check buffers_in_flight buffers.m BUFFERS=4 VECTORS=4 PASSES=8 WRITE_PATH=12 DONE_WIDTH=3
 
 # READ PIPELINE, CREDIT PULSES AND ROUTE DRAIN
+# The default is a PMU of the south arm behind the merge register.
 check read_pipe read_pipe.m
 
-# The drain count covers 3 enable stages, LANES - 1 replays and 4 registers.
-check read_pipe_three_lanes read_pipe.m LANES=3 PATTERNS=8 DRAIN_CYCLES=9
-check read_pipe_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 DRAIN_CYCLES=14
+# The drain count covers 3 enable stages, LANES - 1 replays, 4 registers and
+# the merge register.
+check read_pipe_three_lanes read_pipe.m LANES=3 PATTERNS=8 DRAIN_CYCLES=10
+check read_pipe_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 DRAIN_CYCLES=15
+
+# PMUs with no merge register, each at its own exact count. The head's count
+# of 15 leaves them one spare cycle.
+check read_pipe_near read_pipe.m MERGE_STAGES=0 DRAIN_CYCLES=8
+check read_pipe_near_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 MERGE_STAGES=0 DRAIN_CYCLES=14
 
 # Credit count and FIFO depth of the RTL
 check read_pipe_full_depth read_pipe.m DEPTH=12 VECTORS=13 ROUTE_CLOSES=1
