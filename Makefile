@@ -7,7 +7,7 @@ THREADS ?= 8
 include flow/pmu.mk
 include flow/pmu_cluster.mk
 
-.PHONY: all model ci ci-signoff ci-flow check-pmu-floorplan check-selftest signoff clean
+.PHONY: all model ci ci-signoff ci-flow check-pmu-floorplan check-top-floorplan check-selftest signoff clean
 
 all: top-place
 
@@ -21,14 +21,19 @@ ci: ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/pmu.toml --only lock,design,bench -j $(THREADS) --out build/ci/pmu
-	signoff run signoff/pmu_cluster.toml --only lock,design,bench -j $(THREADS) --out build/ci/pmu_cluster
+	signoff run signoff/pmu_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/pmu_cluster
 
-ci-flow: pmu-place check-pmu-floorplan check-selftest
+ci-flow: pmu-place check-pmu-floorplan check-selftest pmu-views top-floorplan check-top-floorplan
 	signoff run signoff/pmu.toml --early build/pmu/5_place.odb -j $(THREADS) --out build/ci/pmu_early
+	signoff run signoff/pmu_cluster.toml --early build/pmu_cluster/2_floorplan.odb -j $(THREADS) --out build/ci/pmu_cluster_early
 
 # FLOORPLAN AND SCAN TARGETS
 check-pmu-floorplan: build/pmu/5_place.odb
 	CHECK_LEVEL=pmu CHECK_DB=build/pmu/5_place.odb CHECK_CHAINS=build/pmu/scan_chains.txt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-top-floorplan: build/pmu_cluster/2_floorplan.odb
+	CHECK_LEVEL=pmu_cluster CHECK_DB=build/pmu_cluster/2_floorplan.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy with a turned macro and a moved clock pin.

@@ -87,6 +87,7 @@ $(PMU_BUILD)/stamps/views: pmu-force $(PMU_BUILD)/5_place.odb
 $(PMU_BUILD)/pmu_ss.lib: $(PMU_BUILD)/stamps/views
 	PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_ss.log flow/pmu/views.tcl
 	PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_ff.log flow/pmu/views.tcl
+	PMU_VIEW_CORNER=TT $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_tt.log flow/pmu/views.tcl
 
 # TARGETS
 .PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-views

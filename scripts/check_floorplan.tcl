@@ -38,6 +38,22 @@ set edge_tolerance 0.5
 # AREA
 # Utilization counts cells, taps and macros over the core, which for the
 # cluster is the L itself (the polygon of the die less its margin).
+# The die polygon's corners as a Tcl list of points.
+proc die_points {} {
+    set vector [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    set points {}
+    for {set k 0} {$k < [$vector size]} {incr k} {
+        lappend points [$vector get $k]
+    }
+    # A closed polygon repeats its first corner at the end.
+    set first [lindex $points 0]
+    set last [lindex $points end]
+    if {[llength $points] > 1 && [$first getX] == [$last getX] && [$first getY] == [$last getY]} {
+        set points [lrange $points 0 end-1]
+    }
+    return $points
+}
+
 proc polygon_area {points} {
     set area 0.0
     set count [llength $points]
@@ -319,8 +335,7 @@ if {$level eq "pmu"} {
     if {abs($width / $height - 2.0) > 0.02} {
         fail [format "outline %.1f x %.1f um is not 2:1" $width $height]
     }
-    set polygon [$block getDieAreaPolygon]
-    set points [llength [$polygon getPoints]]
+    set points [llength [die_points]]
     if {$points != 6} {
         fail "die outline has $points corners, not the 6 of an L"
     } else {
@@ -367,7 +382,7 @@ if {$level eq "pmu"} {
     }
     pass "PMU arms checked"
 
-    set l_area [polygon_area [[$block getDieAreaPolygon] getPoints]]
+    set l_area [polygon_area [die_points]]
     set l_utilization [expr {100.0 * ($used + $macro_area) / $l_area}]
     pass [format "utilization %.1f%% of the L (%.0f um2)" $l_utilization $l_area]
 

@@ -30,3 +30,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# PORT BUDGETS
+# The locked budgets are for the functional mode. The shift mode keeps them,
+# and the scan ports are driven and sampled by the tester beside the pins.
+[[timing.port]]
+name = "vec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "tok_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.1]

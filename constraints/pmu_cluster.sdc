@@ -1,0 +1,122 @@
+# MODE
+# signoff names the mode in SIGNOFF_MODE and the flow in CLUSTER_SDC_MODE. The
+# flow times func, where scan_en is free, so that shift paths get hold repair.
+set sdc_mode func
+if {[info exists ::env(CLUSTER_SDC_MODE)]} { set sdc_mode $::env(CLUSTER_SDC_MODE) }
+if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set sdc_mode $::SIGNOFF_MODE }
+switch -- $sdc_mode {
+    func    { set clk_period 1000; set fclk_period 4000 }
+    shift   { set clk_period 10000; set fclk_period 10000 }
+    default { error "pmu_cluster.sdc: unknown mode $sdc_mode" }
+}
+
+# CLK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# FCLK
+create_clock -name fclk -period $fclk_period [get_ports fclk]
+set_clock_uncertainty -setup 120 [get_clocks fclk]
+set_clock_uncertainty -hold 8 [get_clocks fclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk fclk}]
+}
+
+# CLOCK CROSSINGS
+# clk and fclk are asynchronous. Every crossing is a toggle with a two-flop
+# synchronizer, or data held stable until such a toggle has been seen, so one
+# core period bounds the skew between the bits of a crossing bundle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fclk]
+# Hold has no meaning between asynchronous clocks. The bound above stays.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
+# Same bound for the request bundle and the reset handshake into the core.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks. The bound above stays.
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
+
+# OCV DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# SCAN SHIFT
+if {$sdc_mode eq "shift"} {
+    # The shift mode holds the scan multiplexers on SI for the whole test.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# RESETS
+# Both resets are asynchronous at the pins and enter through a two-flop
+# synchronizer, so they are bounded to one core period and have no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous pin: its bound above stays.
+set_false_path -hold -from [get_ports rst_n]
+# Asynchronous pin into the fabric synchronizer, bounded like rst_n.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports frst_n]
+# Asynchronous pin: its bound above stays.
+set_false_path -hold -from [get_ports frst_n]
+
+# PORT DELAYS
+# Every cluster port is registered inside, so each budget counts from the mean
+# clock arrival at the registers of its clock.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival fclk]
+
+# Write and read streams
+set_input_delay {*}$core -max 450 [get_ports -filter "direction == input" vec_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" vec_*]
+set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" vec_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" vec_*]
+
+# Token links
+set_input_delay {*}$core -max 400 [get_ports -filter "direction == input" tok_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" tok_*]
+set_output_delay {*}$core -max 400 [get_ports -filter "direction == output" tok_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" tok_*]
+
+# AHB-Lite
+set_input_delay {*}$fabric -max 2000 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
+set_output_delay {*}$fabric -max 2000 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
+
+# Resets
+# The resets carry a delay only so that their synchronizers have a clocked
+# start point. Their bounds above govern every path from them.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports frst_n]
+
+# Scan
+# The tester drives the scan pins from beside the cluster, so they get 100 ps
+# and the long routes from the far PMUs to the south-west corner get the rest
+# of the cycle. Chain 79 runs through the fabric registers, every other chain
+# on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 79} {incr bit} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric -max 100 [get_ports {scan_in[79]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[79]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[79]}]
+
+# The scan enable reaches every flop of the cluster and of the PMUs. It
+# arrives with the clock, and the top's tree must bring it to each PMU pin
+# within 400 ps, where the PMU's own budget starts.
+set_input_delay {*}$core 0 [get_ports scan_en]

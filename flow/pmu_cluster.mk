@@ -1,0 +1,97 @@
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CLUSTER_FLOW := $(CLUSTER_ROOT)/flow/pmu_cluster
+CLUSTER_BUILD := $(CLUSTER_ROOT)/build/pmu_cluster
+CLUSTER_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# PMU VIEWS
+# The placed PMU's abstract and timing views, written by pmu-views.
+PMU_LEF ?= $(CLUSTER_ROOT)/build/pmu/pmu.lef
+PMU_LIB_SS ?= $(CLUSTER_ROOT)/build/pmu/pmu_ss.lib
+PMU_LIB_FF ?= $(CLUSTER_ROOT)/build/pmu/pmu_ff.lib
+CLUSTER_VIEWS = $(PMU_LEF) $(PMU_LIB_SS) $(PMU_LIB_FF)
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must be given on
+# make's command line because the platform's config overwrites it.
+CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CLUSTER_FLOW)/config.mk WORK_HOME=$(CLUSTER_BUILD)/orfs \
+	NUM_CORES=$(CLUSTER_THREADS) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) \
+	'DONT_USE_CELLS=$(CLUSTER_DONT_USE)'
+CLUSTER_ORFS_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/pmu_cluster/base
+
+CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
+	openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+
+CLUSTER_SCRIPTS = $(CLUSTER_FLOW)/setup.tcl $(CLUSTER_FLOW)/checks.tcl \
+	$(CLUSTER_ROOT)/flow/common/kit.tcl $(CLUSTER_ROOT)/flow/common/report.tcl
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs changes,
+# so a stage reruns on new content and never on a new date alone.
+define cluster_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place cluster-force
+cluster-force:
+
+# SYNTHESIS
+$(CLUSTER_BUILD)/stamps/synth: cluster-force
+	$(call cluster_stamp,$(shell $(CLUSTER_ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p') \
+		$(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(PMU_LEF) $(PMU_LIB_SS),$(CLUSTER_DONT_USE))
+
+$(CLUSTER_BUILD)/synth.v: $(CLUSTER_BUILD)/stamps/synth
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_ORFS) clean_synth
+	$(CLUSTER_ORFS) $(CLUSTER_ORFS_RESULTS)/1_2_yosys.v
+	cp $(CLUSTER_BUILD)/orfs/reports/asap7/pmu_cluster/base/synth_stat.txt $(CLUSTER_BUILD)/synth_stat.txt
+	cp $(CLUSTER_ORFS_RESULTS)/1_2_yosys.v $@
+
+top-synth: $(CLUSTER_BUILD)/synth.v
+
+# FLOORPLAN
+$(CLUSTER_BUILD)/stamps/floorplan: $(CLUSTER_BUILD)/synth.v cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_FLOW)/floorplan.tcl \
+		$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+
+$(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/stamps/floorplan
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/2_floorplan.log $(CLUSTER_FLOW)/floorplan.tcl
+
+top-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
+
+# POWER GRID
+$(CLUSTER_BUILD)/stamps/pdn: $(CLUSTER_BUILD)/2_floorplan.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_FLOW)/pdn.tcl)
+
+$(CLUSTER_BUILD)/3_pdn.odb: $(CLUSTER_BUILD)/stamps/pdn
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/3_pdn.log $(CLUSTER_FLOW)/pdn.tcl
+
+top-pdn: $(CLUSTER_BUILD)/3_pdn.odb
+
+# SCAN
+$(CLUSTER_BUILD)/stamps/scan: $(CLUSTER_BUILD)/3_pdn.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_ROOT)/flow/common/scan_insert.tcl \
+		$(CLUSTER_FLOW)/scan.tcl)
+
+$(CLUSTER_BUILD)/4_scan.odb: $(CLUSTER_BUILD)/stamps/scan
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/4_scan.log $(CLUSTER_FLOW)/scan.tcl
+
+top-scan: $(CLUSTER_BUILD)/4_scan.odb
+
+# PLACEMENT
+$(CLUSTER_BUILD)/stamps/place: $(CLUSTER_BUILD)/4_scan.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_ROOT)/flow/common/scan_insert.tcl \
+		$(CLUSTER_FLOW)/place.tcl $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+
+$(CLUSTER_BUILD)/5_place.odb: $(CLUSTER_BUILD)/stamps/place
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_place.log $(CLUSTER_FLOW)/place.tcl
+
+top-place: $(CLUSTER_BUILD)/5_place.odb

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] setup.tcl]
+source flow/common/scan_insert.tcl
+
+read_db $build/4_scan.odb
+flow_read_sdc $sdc_file
+kit_set_rc
+kit_set_dont_use
+
+# GLOBAL PLACEMENT
+# The placer's own repairs are not kept, because they chain the buffers of
+# high-fanout nets instead of building trees.
+buffer_ports
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
+
+# SPINE SLICES
+# Each spine slice is fenced into a strip along the port edge of its PMU, as
+# wide as the PMU and clear of its 2 um halo on whole rows, deep enough for the
+# slice at a third of the density. The global placer diverges with fences in
+# this outline (GPL-0304), so the legalizer moves the slices in after global
+# placement. Later repair buffers stay free of the fences.
+set block [ord::get_db_block]
+set halo 2.0
+set min_depth 10.0
+for {set k 0} {$k < 8} {incr k} {
+    set area 0.0
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![string match "u_slice$k/*" [$inst getName]]} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+    }
+    if {![llength $members]} {
+        error "spine slice u_slice$k has no cells"
+    }
+    set box [[$block findInst u_pmu$k] getBBox]
+    set width [$block dbuToMicrons [$box getDX]]
+    set depth [expr {ceil(max($min_depth, 3 * $area / $width) / 0.27) * 0.27}]
+    if {[[$block findInst u_pmu$k] getOrient] eq "R0"} {
+        set y1 [expr {ceil(([$block dbuToMicrons [$box yMax]] + $halo) / 0.27) * 0.27}]
+        set y2 [expr {$y1 + $depth}]
+    } else {
+        set y2 [expr {floor(([$block dbuToMicrons [$box yMin]] - $halo) / 0.27) * 0.27}]
+        set y1 [expr {$y2 - $depth}]
+    }
+    set region [odb::dbRegion_create $block slice$k]
+    odb::dbBox_create $region [$box xMin] [$block micronsToDbu $y1] [$box xMax] [$block micronsToDbu $y2]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region slice$k]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "slice %d: %d cells, %.1f um2, y %.2f to %.2f" $k [llength $members] $area $y1 $y2]
+}
+
+# Slice cells may come from anywhere along the spine.
+detailed_placement -max_displacement 500
+
+# SCAN CHAINS
+# Fifteen chains on clk and one on fclk, scan_in and scan_out 64 to 79. No
+# chain may end on the first stage of a synchronizer.
+set chains {}
+for {set index 64} {$index < 79} {incr index} {
+    lappend chains [list clk scan_in\[$index\] scan_out\[$index\]]
+}
+lappend chains [list fclk scan_in\[79\] scan_out\[79\]]
+scan_stitch $chains 1000 $build/scan_chains.txt BUFx2_ASAP7_75t_L {*_sync/meta*}
+
+# REPAIR
+# A fanout limit gives the enable and reset nets trees in place of chains.
+# The PMU's timing views have no slew limit on their pins, so the kit's 320 ps
+# is set on the whole design. Without it the long nets into the far PMUs stay
+# unbuffered.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+set_max_transition 320 [current_design]
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# A second pass mends the slew of nets that the fanout buffers of the first
+# one and the timing repair leave behind (3.5 ns on a few long slice nets).
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+# Repair buffers on wires that cross a PMU land on the block, up to 65 um from
+# the nearest row, so the legalizer may move them further than its default.
+detailed_placement -max_displacement 100
+check_placement -verbose
+check_l_macros
+flow_check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+flow_check_constraints
+lassign [flow_report_timing $build/place_timing.txt "placed, SS and FF, func"] wns tns hold
+lassign [l_utilization] l_area used percent
+puts [format "placed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, utilization of the L %.1f%%" \
+    $wns $tns $hold $percent]
+report_design_area
+
+# The supply nets are hidden, and cells show only at 0.25 um a pixel or finer.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/5_place.png
+
+write_db $build/5_place.odb

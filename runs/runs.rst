@@ -1,0 +1,19 @@
+Runs
+====
+
+Figures are at SS with 5% derates and ideal clocks unless a record says
+otherwise. Hold is with ideal clocks and no repair. Overflow and DRC are
+empty until global and detailed routing run.
+
+====================== ======= ============ ========== ============ ======== ======== ===== ========================
+run                    commit  stage        WNS ps     TNS ps       hold ps  overflow DRC   area
+====================== ======= ============ ========== ============ ======== ======== ===== ========================
+pmu, stock adder map   \-      placement    -388.9     -53,975      10.8     \-       \-    core 17,056 um2
+pmu, empty adder map   3a3ba51 placement    -5.6       -251         10.7     \-       \-    core 17,056 um2, 51.5%
+pmu, layers M2 to M6   f3ef6c4 placement    -63.7      -39,140      10.6     \-       \-    core 17,056 um2
+pmu, scan enable 400   e2c52a1 placement    +3.2       0            10.8     \-       \-    core 17,056 um2, 51.4%
+cluster, merge at head 10766b0 placement    -634.8     -3,478,063   10.2     \-       \-    L 210,563 um2, 62.3%
+====================== ======= ============ ========== ============ ======== ======== ===== ========================
+
+The first row ran on an RTL snapshot before the first commit of the RTL.
+Records: pmu_first_synthesis.rst, pmu_placement.rst, top_placement.rst.
