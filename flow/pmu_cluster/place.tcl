@@ -6,6 +6,9 @@ flow_read_sdc $sdc_file
 kit_set_rc
 kit_set_dont_use
 
+# Top signals stay on M1 to M7, so that M8 and M9 carry only the supplies.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # GLOBAL PLACEMENT
 # The placer's own repairs are not kept, because they chain the buffers of
 # high-fanout nets instead of building trees.
