@@ -11,6 +11,10 @@ include flow/pmu_cluster.mk
 
 all: top-place
 
+# LEVELS
+# The top is built on the partition's views, which pmu.mk writes.
+$(CLUSTER_BUILD)/stamps/synth: build/pmu/pmu_ss.lib
+
 # MODEL CHECKING
 # Outside CI: the Murphi runs need rumur from Debian's packages.
 model:
