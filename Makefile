@@ -36,7 +36,7 @@ check-pmu-floorplan: build/pmu/5_place.odb
 	CHECK_LEVEL=pmu CHECK_DB=build/pmu/5_place.odb CHECK_CHAINS=build/pmu/scan_chains.txt \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-top-floorplan: build/pmu_cluster/2_floorplan.odb
+check-top-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 	CHECK_LEVEL=pmu_cluster CHECK_DB=build/pmu_cluster/2_floorplan.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
