@@ -3,7 +3,7 @@ module cl_spine_slice #(
     parameter MERGE_REGISTER = 0         // register the merge leaving this slice
 ) (
     input              clk,
-    input              rst_n,            // core reset, head stage
+    input              rst_n,            // core reset from the head
     input              scan_en,
 
     // WRITE BUSES
@@ -80,8 +80,13 @@ module cl_spine_slice #(
     reg [31:0] cfg_rdata;
 
     // RESET STAGE
+    // The head's reset register only reaches this slice's own register,
+    // which resets the slice and, one stage on, the PMU.
+    reg slice_rst_n;
+
     always @(posedge clk) begin
-        pmu_rst_n <= rst_n;
+        slice_rst_n <= rst_n;
+        pmu_rst_n <= slice_rst_n;
     end
 
     // WRITE VECTOR
@@ -89,7 +94,7 @@ module cl_spine_slice #(
 
     clock_gate u_write_gate (
         .CLK  (clk),
-        .ENA  (wr_bus0_valid | wr_bus1_valid | ~rst_n),
+        .ENA  (wr_bus0_valid | wr_bus1_valid | ~slice_rst_n),
         .SE   (scan_en),
         .GCLK (write_clock)
     );
@@ -103,7 +108,7 @@ module cl_spine_slice #(
 
     clock_gate u_cfg_gate (
         .CLK  (clk),
-        .ENA  (cfg_valid_in | ~rst_n),
+        .ENA  (cfg_valid_in | ~slice_rst_n),
         .SE   (scan_en),
         .GCLK (cfg_clock)
     );
@@ -116,7 +121,7 @@ module cl_spine_slice #(
 
     // CONTROL TOWARDS THE PMU
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!slice_rst_n) begin
             pmu_wr_valid <= 1'b0;
             pmu_rd_enable <= 1'b0;
             pmu_rd_credit <= 1'b0;
@@ -141,7 +146,7 @@ module cl_spine_slice #(
 
     // RETURNS FROM THE PMU
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!slice_rst_n) begin
             wr_credit_out <= 1'b0;
             tk_full_out <= 1'b0;
             tk_free_out <= 1'b0;
@@ -174,7 +179,7 @@ module cl_spine_slice #(
 
     clock_gate u_read_gate (
         .CLK  (clk),
-        .ENA  (pmu_rd_valid | rd_valid | ~rst_n),
+        .ENA  (pmu_rd_valid | rd_valid | ~slice_rst_n),
         .SE   (scan_en),
         .GCLK (read_clock)
     );
@@ -184,7 +189,7 @@ module cl_spine_slice #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!slice_rst_n)
             rd_valid <= 1'b0;
         else
             rd_valid <= pmu_rd_valid;
@@ -216,14 +221,14 @@ module cl_spine_slice #(
 
             clock_gate u_bus0_gate (
                 .CLK  (clk),
-                .ENA  (merge0_valid | bus0_valid | ~rst_n),
+                .ENA  (merge0_valid | bus0_valid | ~slice_rst_n),
                 .SE   (scan_en),
                 .GCLK (bus0_clock)
             );
 
             clock_gate u_bus1_gate (
                 .CLK  (clk),
-                .ENA  (merge1_valid | bus1_valid | ~rst_n),
+                .ENA  (merge1_valid | bus1_valid | ~slice_rst_n),
                 .SE   (scan_en),
                 .GCLK (bus1_clock)
             );
@@ -237,7 +242,7 @@ module cl_spine_slice #(
             end
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!slice_rst_n) begin
                     bus0_valid <= 1'b0;
                     bus1_valid <= 1'b0;
                     ack <= 1'b0;

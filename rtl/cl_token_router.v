@@ -25,7 +25,6 @@ module cl_token_router (
     reg         in_valid;
     reg  [3:0]  in_token;
     reg  [3:0]  out_token;
-    reg  [3:0]  last;
     wire [15:0] event_in = {tk_free, tk_full};
     wire [15:0] waiting;
     wire [15:0] near_full;
@@ -58,39 +57,49 @@ module cl_token_router (
     end
 
     // ROUND-ROBIN SELECT
-    // Search first above the counter served last, then from the bottom.
-    reg  [3:0]  select_upper;
-    reg         found_upper;
-    reg  [3:0]  select_lower;
-    wire [3:0]  select = found_upper ? select_upper : select_lower;
-    integer     i;
-    integer     j;
+    // The counters above the one served last come first. Both searches
+    // give a one-hot grant by prefix, and the mask of counters above the
+    // last is kept in a register, so no index is compared in the loop.
+    reg  [15:0] above_last;
+    wire [15:0] upper = waiting & above_last;
+    wire        found_upper = |upper;
+    wire [15:0] grant;
+    wire [3:0]  select;
 
-    always @(*) begin
-        select_upper = 4'd0;
-        found_upper = 1'b0;
-        for (i = 15; i >= 0; i = i - 1) begin
-            if (waiting[i] & (i > last)) begin
-                select_upper = i[3:0];
-                found_upper = 1'b1;
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_grant
+            if (g == 0) begin : g_first
+                assign grant[g] = found_upper ? upper[g] : waiting[g];
+            end else begin : g_next
+                assign grant[g] = found_upper ? (upper[g] & ~|upper[g-1:0]) : (waiting[g] & ~|waiting[g-1:0]);
             end
         end
-    end
+    endgenerate
 
-    always @(*) begin
-        select_lower = 4'd0;
-        for (j = 15; j >= 0; j = j - 1) begin
-            if (waiting[j])
-                select_lower = j[3:0];
+    // Counters above the one granted now, for the next search.
+    wire [15:0] above_grant;
+
+    assign above_grant[0] = 1'b0;
+    generate
+        for (g = 1; g < 16; g = g + 1) begin : g_above
+            assign above_grant[g] = |grant[g-1:0];
         end
-    end
+    endgenerate
+
+    assign select[0] = |(grant & 16'haaaa);
+    assign select[1] = |(grant & 16'hcccc);
+    assign select[2] = |(grant & 16'hf0f0);
+    assign select[3] = |(grant & 16'hff00);
 
     // EVENT COUNTERS
+    // A counter rises by at most one a cycle, so judging the registered
+    // count one below the limit gives the same margin as the next count.
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_counter
             reg  [7:0] count;
-            wire       sent = out_load & out_found & (select == c);
+            wire       sent = out_load & grant[c];
             wire [7:0] count_next = count + {7'd0, event_in[c]} - {7'd0, sent};
 
             always @(posedge clk) begin
@@ -101,7 +110,7 @@ module cl_token_router (
             end
 
             assign waiting[c] = count != 8'd0;
-            assign near_full[c] = count_next >= READY_LIMIT;
+            assign near_full[c] = count >= READY_LIMIT - 8'd1;
         end
     endgenerate
 
@@ -110,12 +119,12 @@ module cl_token_router (
         if (!rst_n) begin
             tok_out_valid <= 1'b0;
             out_token <= 4'd0;
-            last <= 4'd15;
+            above_last <= 16'hffff;
         end else if (out_load) begin
             tok_out_valid <= out_found;
             if (out_found) begin
                 out_token <= select;
-                last <= select;
+                above_last <= above_grant;
             end
         end
     end

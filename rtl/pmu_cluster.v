@@ -58,12 +58,14 @@ module pmu_cluster (
 );
 
     // CORE RESET PIPELINE
-    // Each PMU takes the reset from its slice register, two stages after the
-    // synchronizer. The top logic takes it one stage later, in the cycle in
-    // which the PMU port registers take it.
+    // The head register feeds one reset register in each slice, which resets
+    // the slice and then its PMU, three stages after the synchronizer. The
+    // top logic takes it one stage later, in the cycle in which the PMU port
+    // registers take it.
     wire core_sync_rst_n;
     reg  reset_head_n;
     reg  reset_spine_n;
+    reg  reset_slice_n;
     reg  reset_top_n;
 
     sync_2ff u_core_reset_sync (
@@ -75,7 +77,8 @@ module pmu_cluster (
     always @(posedge clk) begin
         reset_head_n <= core_sync_rst_n;
         reset_spine_n <= reset_head_n;
-        reset_top_n <= reset_spine_n;
+        reset_slice_n <= reset_spine_n;
+        reset_top_n <= reset_slice_n;
     end
 
     // FABRIC RESET
