@@ -117,6 +117,7 @@ set_output_delay {*}$fabric -max 100 [get_ports {scan_out[79]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[79]}]
 
 # The scan enable reaches every flop of the cluster and of the PMUs. It
-# arrives with the clock, and the top's tree must bring it to each PMU pin
-# within 400 ps, where the PMU's own budget starts.
-set_input_delay {*}$core 0 [get_ports scan_en]
+# arrives 10 ps after the clock, and the top's tree must bring it to each PMU
+# pin within 400 ps, where the PMU's own budget starts.
+set_input_delay {*}$core -max 10 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -21,7 +21,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 	'DONT_USE_CELLS=$(CLUSTER_DONT_USE)'
 CLUSTER_ORFS_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/pmu_cluster/base
 
-CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
 	CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
 	openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
@@ -88,10 +88,17 @@ top-scan: $(CLUSTER_BUILD)/4_scan.odb
 # PLACEMENT
 $(CLUSTER_BUILD)/stamps/place: $(CLUSTER_BUILD)/4_scan.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_ROOT)/flow/common/scan_insert.tcl \
-		$(CLUSTER_FLOW)/place.tcl $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+		$(CLUSTER_FLOW)/place.tcl $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS) \
+		$(CLUSTER_ROOT)/flow/common/layout_image.py)
+
+# The layout picture is drawn by KLayout from the DEF.
+CLUSTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PMU_LEF)
 
 $(CLUSTER_BUILD)/5_place.odb: $(CLUSTER_BUILD)/stamps/place
 	@mkdir -p $(CLUSTER_BUILD)/logs
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/5_place.log $(CLUSTER_FLOW)/place.tcl
+	klayout -zz -r $(CLUSTER_ROOT)/flow/common/layout_image.py -rd layout=$(CLUSTER_BUILD)/5_place.def \
+		-rd image=$(CLUSTER_BUILD)/5_place.png -rd lefs="$(CLUSTER_LEFS)"
 
 top-place: $(CLUSTER_BUILD)/5_place.odb

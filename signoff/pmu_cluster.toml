@@ -54,7 +54,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_in*"

@@ -102,8 +102,5 @@ puts [format "placed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, utilizat
     $wns $tns $hold $percent]
 report_design_area
 
-# The supply nets are hidden, and cells show only at 0.25 um a pixel or finer.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build/5_place.png
-
 write_db $build/5_place.odb
+write_def $build/5_place.def
