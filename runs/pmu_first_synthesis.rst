@@ -22,9 +22,10 @@ The stock ASAP7 adder map turned every 32-bit event counter into a chain of
 went from +142 ps (map emptied) to over +250 ps, for 4% more cells. Both
 settings stay in ``flow/pmu/config.mk``.
 
-The top was synthesized with the PMU as a black box. It holds about 11,500
-flops, 6,144 of them in the two read FIFOs of 12 entries, and the
-synthesized netlist counts 36,800 cells with the eight PMU instances. This
-is more than twice the plan's estimate of 16,000. The FIFO depth follows
-from the read credit loop of 9 cycles, so the design is not cut to reach
-the estimate.
+The top was synthesized with the PMU as a black box. The first synthesis
+held about 11,500 flops, 6,144 of them in the two read FIFOs of 12 entries,
+and counted about 36,800 cells. With the spine and merge registers added
+for timing it counts 42,975 standard cells and 14,173 flops. This is more
+than twice the plan's estimate of 16,000 and within the locked cell limit's
+allowance. The FIFO depth follows from the read credit loop of 10 to 11
+cycles, so the design is not cut to reach the estimate.

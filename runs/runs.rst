@@ -13,6 +13,9 @@ pmu, empty adder map   3a3ba51 placement    -5.6       -251         10.7     \- 
 pmu, layers M2 to M6   f3ef6c4 placement    -63.7      -39,140      10.6     \-       \-    core 17,056 um2
 pmu, scan enable 400   e2c52a1 placement    +3.2       0            10.8     \-       \-    core 17,056 um2, 51.4%
 cluster, merge at head 10766b0 placement    -634.8     -3,478,063   10.2     \-       \-    L 210,563 um2, 62.3%
+cluster, spine reg     e1b57c3 placement    -640.5     -3,630,179   10.2     \-       \-    L 210,563 um2
+cluster, two chains    fcfc6d1 placement    -478.2     -27,266      10.0     \-       \-    L 227,480 um2, 65.0%
+cluster, router, reset c29abc4 placement    -185.9     -28,972      9.7      \-       \-    L 227,480 um2, 65.1%
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

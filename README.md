@@ -12,29 +12,34 @@ partition is hardened once and placed eight times on an L-shaped outline.
 ![Placed PMU](runs/pmu_place.png)
 
 *The placed partition: 16 macros in two rows against the south edge, logic
-between them and the port edge on the north side (runs/pmu_placement.rst).*
+between them and the port edge on the north side (runs/pmu_placement.rst).
+The placed cluster on its L outline is in runs/pmu_cluster_place.png.*
 
 ## Status
 
 Both levels are synthesized at full size and placed on their floorplans.
 Clock trees, hold repair, routing, GDS and the whole sign-off run have not
 been done yet, so **nothing is signed off**. The figures below come from
-commit FIGURES_COMMIT and the runs that runs/runs.rst lists.
+commit c29abc4 (RTL, flow and bench) and the runs that runs/runs.rst lists.
 
 | target (the specification's) | measured | from |
 |---|---|---|
 | read and write rate per PMU, 32 GB/s each way | 32.00 GB/s (lowest PMU, `FIGURE min_gbps`) | bench, workload run |
-| read latency at most 8 cycles | 5 cycles, 6 for PMUs 2 to 4 (register count) | RTL |
+| read latency at most 8 cycles | 5 cycles, 6 for PMUs 2 to 4 (register count, read-pipeline model) | doc/specification.rst |
 | 28,000 cells per partition (planned) | 27,892 after synthesis, 32,173 instances placed | runs/pmu_first_synthesis.rst |
-| 16,000 cells at the top (planned) | about 36,800 after synthesis, PMUs as black boxes | runs/pmu_first_synthesis.rst |
+| 16,000 cells at the top (planned) | 42,975 after synthesis, PMUs as black boxes (the two read FIFOs hold 6,144 flops) | runs/pmu_first_synthesis.rst |
 | 53% utilization in the partition | 51.4% placed (130.5 x 132.0 um) | runs/pmu_placement.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +3.2 ps placed, ideal clock | runs/pmu_placement.rst |
-| setup at SS with OCV, 1.0 GHz, top | TOP_WNS placed, ideal clock | runs/top_placement.rst |
-| channels between partitions at most 12 um | TOP_CHANNEL um | runs/top_placement.rst |
-| scan chains at most 1000 flops | 8 x 580 in the PMU, 16 at the top | flow scan reports |
+| setup at SS with OCV, 1.0 GHz, top | **-185.9 ps** placed, ideal clock (open) | runs/top_placement.rst |
+| channels between partitions at most 12 um | 9.9 um | flow/pmu_cluster/floorplan.tcl, scripts/check_floorplan.tcl |
+| scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, flow scan lists |
 | clock insertion 600 ps, skew 100 ps, hold buffers under 10%, SLVT at most 32%, IR drop 3%, DRC, LVS | not measured: no clock tree or routing yet | |
 
-Open items and their figures are listed in signoff/pending and tb/pending.
+Open: the top's placed setup (signoff/pending, with its cause and next
+step in runs/top_placement.rst), and everything from the clock tree on.
+Closed at this stage: the PMU's placed setup, the bench and its rate, the
+mutant bars, the floorplan and scan targets that scripts/check_floorplan.tcl
+holds, and `signoff run --early` at both levels (PARTIAL, no failure).
 The bench passes every run, and 28 of 30 mutants (20 of 20 in control
 logic) are caught. The Murphi models of the buffer protocol and the read
 pipeline pass (`make model`).
