@@ -151,3 +151,20 @@ through it, cases R1 to R10 in a first review and S1 to S4 in a second.
        is refused (ERROR, cause in ``CHECK``) if the lowest or highest
        offset lies outside the buffer.
      - Bench AHB run expecting the start refused. Reference model.
+
+Weaknesses found later
+----------------------
+
+These came from the models and the bench author's probes, not from a
+review of the plan. Each is listed until a test covers it.
+
+- The read drain count has no spare cycle for PMUs 2 to 4. The model
+  proves 15 and fails at 14, and the head asserts that no vector reaches
+  an idle stream's FIFO, but the bench passes with a count two short,
+  because AHB route writes cannot land in the cycles that matter.
+- The fabric half of the AHB crossing waits for a cleared acknowledge
+  before it launches after a reset. Our analysis gives that register no
+  margin, and no bench run fails without it.
+- A halted read side still starts a pass, so U reaches 4 on a halted PMU
+  and the test for bit 14 of the configuration read data rests on that.
+  The interface leaves this open.
