@@ -4,8 +4,15 @@ ROOT := $(abspath .)
 THREADS ?= 8
 .DEFAULT_GOAL := all
 
+# The top reads the routed PMU's views, or in CI the placed PMU's early views.
+PMU_VIEWS ?= build/pmu
+PMU_LEF = $(ROOT)/$(PMU_VIEWS)/pmu.lef
+PMU_LIB_SS = $(ROOT)/$(PMU_VIEWS)/pmu_ss.lib
+PMU_LIB_FF = $(ROOT)/$(PMU_VIEWS)/pmu_ff.lib
+
 include flow/pmu.mk
 include flow/pmu_cluster.mk
+include scripts/checks.mk
 
 .PHONY: all model ci ci-signoff ci-flow check-pmu-floorplan check-top-floorplan check-selftest signoff clean
 
@@ -13,7 +20,7 @@ all: top-place
 
 # LEVELS
 # The top is built on the partition's views, which pmu.mk writes.
-$(CLUSTER_BUILD)/stamps/synth: build/pmu/pmu_ss.lib
+$(CLUSTER_BUILD)/stamps/synth: $(PMU_VIEWS)/pmu_ss.lib
 
 # MODEL CHECKING
 # Outside CI: the Murphi runs need rumur from Debian's packages.
@@ -27,9 +34,14 @@ ci-signoff:
 	signoff run signoff/pmu.toml --only lock,design,bench -j $(THREADS) --out build/ci/pmu
 	signoff run signoff/pmu_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/pmu_cluster
 
-ci-flow: pmu-place check-pmu-floorplan check-selftest pmu-views top-floorplan check-top-floorplan
+# The top's floorplan is built on the early views in a folder of its own.
+CI_TOP := PMU_VIEWS=build/pmu/early CLUSTER_BUILD=$(ROOT)/build/ci/pmu_cluster
+
+ci-flow: pmu-place check-pmu-floorplan check-selftest pmu-early-views
+	$(MAKE) $(CI_TOP) top-floorplan check-top-floorplan
 	signoff run signoff/pmu.toml --early build/pmu/5_place.odb -j $(THREADS) --out build/ci/pmu_early
-	signoff run signoff/pmu_cluster.toml --early build/pmu_cluster/2_floorplan.odb -j $(THREADS) --out build/ci/pmu_cluster_early
+	signoff run signoff/pmu_cluster.toml -D views=build/pmu/early --early build/ci/pmu_cluster/2_floorplan.odb \
+		-j $(THREADS) --out build/ci/pmu_cluster_early
 
 # FLOORPLAN AND SCAN TARGETS
 check-pmu-floorplan: build/pmu/5_place.odb
@@ -37,7 +49,7 @@ check-pmu-floorplan: build/pmu/5_place.odb
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-top-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
-	CHECK_LEVEL=pmu_cluster CHECK_DB=build/pmu_cluster/2_floorplan.odb \
+	CHECK_LEVEL=pmu_cluster CHECK_DB=$(CLUSTER_BUILD)/2_floorplan.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy with a turned macro and a moved clock pin.

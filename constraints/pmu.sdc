@@ -1,6 +1,6 @@
 # MODE
 # signoff names the mode in SIGNOFF_MODE and the flow in PMU_SDC_MODE. The
-# flow times func, where scan_en is free, so that shift paths get hold repair.
+# flow repairs func, then reads shift for a second hold repair of the chains.
 set sdc_mode func
 if {[info exists ::env(PMU_SDC_MODE)]} { set sdc_mode $::env(PMU_SDC_MODE) }
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
@@ -44,10 +44,15 @@ if {![info exists ::env(PMU_SDC_NO_DRIVERS)] || !$::env(PMU_SDC_NO_DRIVERS)} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 
-# SCAN SHIFT
+# SCAN ENABLE
+# The shift mode holds the scan multiplexers on SI for the whole test, and
+# the functional mode holds them on D, so the enable is timed only at the
+# shift clock. The timing views leave it free, so that the top times the
+# enable's arcs in its own shift mode.
 if {$sdc_mode eq "shift"} {
-    # The shift mode holds the scan multiplexers on SI for the whole test.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(PMU_SDC_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # LOADS
@@ -63,6 +68,7 @@ set_input_delay {*}$outside -min $input_min $data_inputs
 
 # The scan enable fans out to every flop, so the top gives it an early
 # arrival (integration notes) and the PMU keeps the rest for its tree.
+# Only the shift mode and the timing views time it.
 set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
 set_output_delay {*}$outside -max $output_max [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]

@@ -1,6 +1,6 @@
 # MODE
 # signoff names the mode in SIGNOFF_MODE and the flow in CLUSTER_SDC_MODE. The
-# flow times func, where scan_en is free, so that shift paths get hold repair.
+# flow repairs func, then reads shift for a second hold repair of the chains.
 set sdc_mode func
 if {[info exists ::env(CLUSTER_SDC_MODE)]} { set sdc_mode $::env(CLUSTER_SDC_MODE) }
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
@@ -48,10 +48,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
-# SCAN SHIFT
+# SCAN ENABLE
+# The shift mode holds the scan multiplexers on SI for the whole test, and
+# the functional mode holds them on D, so the enable is timed only at the
+# shift clock. The flow leaves it free while it builds the enable's tree.
 if {$sdc_mode eq "shift"} {
-    # The shift mode holds the scan multiplexers on SI for the whole test.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(CLUSTER_SDC_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # RESETS
@@ -117,7 +121,7 @@ set_output_delay {*}$fabric -max 100 [get_ports {scan_out[79]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[79]}]
 
 # The scan enable reaches every flop of the cluster and of the PMUs. It
-# arrives 10 ps after the clock, and the top's tree must bring it to each PMU
-# pin within 400 ps, where the PMU's own budget starts.
+# arrives 10 ps after the clock. In shift mode the top's tree has the rest of
+# the 10 ns cycle to bring it to each PMU pin.
 set_input_delay {*}$core -max 10 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

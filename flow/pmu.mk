@@ -3,7 +3,8 @@ PMU_BUILD := build/pmu
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PMU_THREADS := 8
-PMU_OPENROAD := PMU_SDC_MODE=func /usr/bin/time -f "%e s elapsed, %M kB" openroad -threads $(PMU_THREADS) -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+PMU_OPENROAD := PMU_SDC_MODE=func FLOW_LEVEL=pmu FLOW_THREADS=$(PMU_THREADS) /usr/bin/time -f "%e s elapsed, %M kB" openroad -threads $(PMU_THREADS) -no_init -no_splash -exit
 PMU_COMMON := flow/common/kit.tcl flow/common/report.tcl flow/common/scan_insert.tcl
 PMU_SDC := constraints/pmu.sdc
 
@@ -80,23 +81,82 @@ $(PMU_BUILD)/5_place.odb: $(PMU_BUILD)/stamps/place
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(PMU_BUILD)/5_place.def \
 		-rd image=$(PMU_BUILD)/5_place.png -rd lefs="$(PMU_LEFS)"
 
+# CLOCK TREE
+$(PMU_BUILD)/stamps/cts: pmu-force $(PMU_BUILD)/5_place.odb
+	$(call pmu_stamp,$(PMU_BUILD)/5_place.odb flow/pmu/cts.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/6_cts.odb: $(PMU_BUILD)/stamps/cts
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_cts.log flow/pmu/cts.tcl
+
+# GLOBAL ROUTE
+$(PMU_BUILD)/stamps/grt: pmu-force $(PMU_BUILD)/6_cts.odb
+	$(call pmu_stamp,$(PMU_BUILD)/6_cts.odb flow/common/grt.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/7_grt.odb: $(PMU_BUILD)/stamps/grt
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/7_grt.log flow/common/grt.tcl
+
+# DETAILED ROUTE
+$(PMU_BUILD)/stamps/route: pmu-force $(PMU_BUILD)/7_grt.odb
+	$(call pmu_stamp,$(PMU_BUILD)/7_grt.odb flow/common/route.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_route.log flow/common/route.tcl
+
+# EXTRACTION AND HAND-OFF NETLIST
+$(PMU_BUILD)/stamps/final: pmu-force $(PMU_BUILD)/8_route.odb
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/final.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/final.odb: $(PMU_BUILD)/stamps/final
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_final.log flow/common/final.tcl
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written beside the DEF. The register file has no layout in the kit.
+PMU_KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(PMU_BUILD)/final.gds: $(PMU_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(PMU_BUILD)/klayout.lyt \
+		--lef-files $(PMU_LEFS) --reference-dir $(PMU_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=pmu -rd in_def=$(PMU_BUILD)/final.def \
+		-rd in_files="$(PMU_KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(PMU_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PMU_BUILD)/logs/10_gds.log 2>&1
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(PMU_BUILD)/final.def \
+		-rd image=$(PMU_BUILD)/final.png -rd lefs="$(PMU_LEFS)"
+
 # VIEWS FOR THE CLUSTER
-$(PMU_BUILD)/stamps/views: pmu-force $(PMU_BUILD)/5_place.odb
-	$(call pmu_stamp,$(PMU_BUILD)/5_place.odb flow/pmu/views.tcl $(PMU_COMMON) $(PMU_SDC))
+$(PMU_BUILD)/stamps/views: pmu-force $(PMU_BUILD)/final.odb
+	$(call pmu_stamp,$(PMU_BUILD)/final.odb $(PMU_BUILD)/final.spef flow/pmu/views.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/pmu_ss.lib: $(PMU_BUILD)/stamps/views
 	PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_ss.log flow/pmu/views.tcl
 	PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_ff.log flow/pmu/views.tcl
 	PMU_VIEW_CORNER=TT $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/6_views_tt.log flow/pmu/views.tcl
 
+# EARLY VIEWS
+# From the placed block, for the top's floorplan checks in CI.
+$(PMU_BUILD)/stamps/early_views: pmu-force $(PMU_BUILD)/5_place.odb
+	$(call pmu_stamp,$(PMU_BUILD)/5_place.odb flow/pmu/views.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/early/pmu_ss.lib: $(PMU_BUILD)/stamps/early_views
+	PMU_VIEW_EARLY=1 PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ss.log flow/pmu/views.tcl
+	PMU_VIEW_EARLY=1 PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ff.log flow/pmu/views.tcl
+
 # TARGETS
-.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-views
+.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-final pmu-gds pmu-views pmu-early-views
 pmu-synth: $(PMU_BUILD)/synth.v
 pmu-floorplan: $(PMU_BUILD)/2_floorplan.odb
 pmu-pdn: $(PMU_BUILD)/3_pdn.odb
 pmu-scan: $(PMU_BUILD)/4_scan.odb
 pmu-place: $(PMU_BUILD)/5_place.odb
+pmu-cts: $(PMU_BUILD)/6_cts.odb
+pmu-grt: $(PMU_BUILD)/7_grt.odb
+pmu-route: $(PMU_BUILD)/8_route.odb
+pmu-final: $(PMU_BUILD)/final.odb
+pmu-gds: $(PMU_BUILD)/final.gds
 pmu-views: $(PMU_BUILD)/pmu_ss.lib
+pmu-early-views: $(PMU_BUILD)/early/pmu_ss.lib
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(PMU_SAVED_GOAL)

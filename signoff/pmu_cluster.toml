@@ -2,6 +2,11 @@ include = "signoff/pmu_cluster.limits.toml"
 design = "designs/pmu_cluster.json"
 patience = 4
 
+# The PMU's views: the routed block's, or the placed block's early views
+# (-D views=build/pmu/early) for the checks that run before it is routed.
+[vars]
+views = "build/pmu"
+
 [files]
 synth = "build/pmu_cluster/synth.v"
 odb = "build/pmu_cluster/final.odb"
@@ -21,9 +26,9 @@ model = ["rtl/model/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "pmu"
-lef = "build/pmu/pmu.lef"
+lef = "$views/pmu.lef"
 gds = "build/pmu/final.gds"
-lib = { slow = "build/pmu/pmu_ss.lib", typical = "build/pmu/pmu_tt.lib", fast = "build/pmu/pmu_ff.lib" }
+lib = { slow = "$views/pmu_ss.lib", typical = "$views/pmu_tt.lib", fast = "$views/pmu_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,6 +5,11 @@ set_thread_count 8
 
 read_db build/pmu/4_scan.odb
 kit_read_libs SS
+
+# The functional mode holds the scan enable by case analysis, and
+# repair_design leaves such a net alone, so the enable stays free until its
+# tree is built.
+set ::env(PMU_SDC_SCAN_FREE) 1
 flow_read_sdc constraints/pmu.sdc
 kit_set_rc
 kit_set_dont_use
@@ -59,6 +64,9 @@ foreach macro [get_cells -filter "ref_name == fakeregfile_128x64" *] {
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
+unset ::env(PMU_SDC_SCAN_FREE)
+flow_read_sdc constraints/pmu.sdc
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 200
 global_connect
 

@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/common/scan_insert.tcl
 
 read_db $build/4_scan.odb
+
+# The functional mode holds the scan enable by case analysis, and
+# repair_design leaves such a net alone, so the enable stays free until its
+# tree is built.
+set ::env(CLUSTER_SDC_SCAN_FREE) 1
 flow_read_sdc $sdc_file
 kit_set_rc
 kit_set_dont_use
@@ -78,6 +83,9 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 set_max_transition 320 [current_design]
 repair_design
+unset ::env(CLUSTER_SDC_SCAN_FREE)
+flow_read_sdc $sdc_file
+estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
 # A second pass mends the slew of nets that the fanout buffers of the first

@@ -1,0 +1,31 @@
+source flow/common/kit.tcl
+source flow/common/report.tcl
+source flow/common/backend.tcl
+source flow/$::env(FLOW_LEVEL)/level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/8_route.odb
+kit_read_corners $view_libs
+set ::clock_tree_built 1
+flow_read_sdc $sdc_file
+
+# EXTRACTION
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner SS $build/final.spef
+read_spef -corner FF $build/final.spef
+
+# REPORTS
+file delete $build/final_timing.txt
+flow_stage_summary $build/final_timing.txt "routed, extracted"
+flow_report_clocks $build/final_timing.txt "routed"
+tee -quiet -append -file $build/final_timing.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set ::env($mode_variable) shift
+flow_read_sdc $sdc_file
+file delete $build/final_timing_shift.txt
+flow_stage_summary $build/final_timing_shift.txt "routed, extracted, shift"
+
+# HAND-OFF FILES
+write_db $build/final.odb
+write_verilog $build/final.v
+write_def $build/final.def

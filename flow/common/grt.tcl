@@ -1,0 +1,52 @@
+source flow/common/kit.tcl
+source flow/common/report.tcl
+source flow/common/backend.tcl
+source flow/$::env(FLOW_LEVEL)/level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/6_cts.odb
+kit_read_corners $view_libs
+set ::clock_tree_built 1
+flow_read_sdc $sdc_file
+kit_set_rc
+kit_set_dont_use
+
+# GLOBAL ROUTE
+# M1 carries only the rails and the cells' own pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+file delete $build/grt_timing.txt
+flow_stage_summary $build/grt_timing.txt "global route, before repair"
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+# SHIFT HOLD
+# The functional mode holds the scan multiplexers on D, so the chains get
+# their hold repair in the shift mode.
+set ::env($mode_variable) shift
+flow_read_sdc $sdc_file
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set ::env($mode_variable) func
+flow_read_sdc $sdc_file
+
+# LEGALIZE AND ROUTE THE CHANGES
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+check_placement -verbose
+global_connect
+flow_check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+flow_check_constraints
+flow_stage_summary $build/grt_timing.txt "global route, repaired"
+flow_report_clocks $build/grt_timing.txt "global route"
+write_db $build/7_grt.odb

@@ -1,0 +1,26 @@
+source flow/common/kit.tcl
+source flow/common/report.tcl
+source flow/common/backend.tcl
+source flow/$::env(FLOW_LEVEL)/level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/7_grt.odb
+kit_read_corners $view_libs
+set ::clock_tree_built 1
+flow_read_sdc $sdc_file
+kit_set_rc
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/antenna.rpt
+
+# FILLERS
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+flow_check_supplies
+write_db $build/8_route.odb

@@ -1,0 +1,72 @@
+source flow/common/kit.tcl
+source flow/common/report.tcl
+source flow/common/backend.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_db build/pmu/5_place.odb
+kit_read_corners
+flow_read_sdc constraints/pmu.sdc
+kit_set_rc
+kit_set_dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# CLOCK GATES
+# Gates of up to 256 registers were given trees of their own, two to four
+# stages deep, which the tree builder matched with chains of delay buffers
+# (371 ps of insertion, 105 ps of skew). Split into gates of at most 16
+# registers, each gate is a leaf of the main tree.
+lassign [flow_split_clock_gates 16 ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L] gates copies
+puts "clock gates: $gates, copies added: $copies"
+global_connect
+detailed_placement
+
+# CLOCK TREE
+# The platform's clock wire estimate is M2's resistance. The tree is routed on
+# M4 to M6, so it is estimated on M5. Only the root net is listed, so the
+# gates drive their registers without a tree of their own.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -clk_nets clk
+set_propagated_clock [all_clocks]
+write_db build/pmu/6_cts_tree.odb
+estimate_parasitics -placement
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the mean register arrival, which exists only
+# now, so the SDC is read again.
+set ::clock_tree_built 1
+flow_read_sdc constraints/pmu.sdc
+estimate_parasitics -placement
+file delete build/pmu/cts_timing.txt
+flow_stage_summary build/pmu/cts_timing.txt "clock tree, before repair"
+flow_report_clocks build/pmu/cts_timing.txt "clock tree"
+
+# REPAIR
+# Hold is repaired at both corners with 8 ps to spare, because flat timing
+# reads hold inside a block a few picoseconds worse than the block alone.
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+# SHIFT HOLD
+# The functional mode holds the scan multiplexers on D, so the chains get
+# their hold repair in the shift mode.
+set ::env(PMU_SDC_MODE) shift
+flow_read_sdc constraints/pmu.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set ::env(PMU_SDC_MODE) func
+flow_read_sdc constraints/pmu.sdc
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+flow_check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+flow_check_constraints
+flow_stage_summary build/pmu/cts_timing.txt "clock tree, repaired"
+write_db build/pmu/6_cts.odb

@@ -1,0 +1,6 @@
+set build build/pmu
+set sdc_file constraints/pmu.sdc
+set mode_variable PMU_SDC_MODE
+set signal_layers M2-M6
+set clock_layers M4-M6
+set view_libs {}
