@@ -230,12 +230,13 @@ The done and the full event stay off this path:
   slice, the PMU input register, ``pmu_wr_fifo`` and two write stages, about
   8 cycles, and more while the FIFO holds vectors. The done therefore waits
   in Pd and adds nothing.
-- The full event reaches the consumer about 7 cycles after the commit (PMU
-  ``tk_full`` register, router counter, ``tok_out`` register and up to 3
-  cycles behind other events). The last vector of the pass reaches the
-  consumer T + 5 cycles after the commit. For every S at or above the
-  minimum below this is later, so a consumer that also waits for the full
-  event before releasing is not slowed.
+- The full event reaches the consumer about 8 cycles after the commit. It
+  passes 5 registers (PMU ``tk_full``, spine slice, router input, router
+  counter, ``tok_out``) and waits up to 3 cycles behind other events. The
+  last vector of the pass reaches the consumer T + 5 cycles after the
+  commit. For every S at or above the minimum below this is later, so a
+  consumer that also waits for the full event before releasing is not
+  slowed.
 
 The token links limit the rate only for the smallest buffers. With both
 streams each way running, ``tok_in`` carries one done or release per pass
@@ -330,8 +331,9 @@ Top level
        stage of the read merge.
    * - ``cl_token_router``
      - Inbound tokens to the named PMU through a fixed pipeline. Outbound
-       full and free events counted in 8-bit counters per PMU and kind,
-       and sent round-robin, one per cycle.
+       full and free events registered on arrival, counted in 8-bit
+       counters per PMU and kind, and sent round-robin, one per cycle,
+       through the ``tok_out`` register and a one-entry holding register.
    * - ``cl_ahb_slave``, ``cl_cdc``
      - The AHB-Lite slave in the ``fclk`` domain and the crossing to the
        core-clock configuration bus.
@@ -424,6 +426,46 @@ pulses of the old stream stop when the route closes and reach the PMU
 within the credit return's few registers, well inside the drain time, so
 none can add a credit after a new enable rises. The credit return must stay shorter than the drain
 time.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The slices' event registers sit up to 600 um from the router, so the
+router registers the 16 event lines before they reach its counters. A
+grant is taken from the counters whenever the holding register behind
+``tok_out`` is empty. It goes to the ``tok_out`` register if that is free
+and to the holding register if ``tok_out_ready`` holds it. The grant and
+the counters therefore depend on registered state only, and
+``tok_out_ready`` only loads the two output registers. While
+``tok_out_ready`` is high, one event leaves per cycle.
+
+An event is shown on ``tok_out`` 5 cycles after the commit or free that
+made it, when no other event is waiting.
+
+``tok_in_ready`` is registered from the registered counts. It falls in the
+cycle after any count reaches 238, so it is low whenever a count is within
+16 of the maximum of 255. Counts rise by at most one per cycle. Once a
+count has reached 238, no further token is accepted, and with
+``tok_out_ready`` held low the count can still rise by the events below.
+
+=================================================================== ======
+events still to come for one counter                                events
+=================================================================== ======
+PMU event register, slice register, router input register           3
+token accepted in the cycle the count reached 238                   1
+tokens in the ``tok_in`` register, decode, slice and PMU registers  4
+commits or frees that the PMU's own counts still allow              4
+total                                                               12
+=================================================================== ======
+
+The last row follows from the token controller's counts. A commit needs a
+buffer that is not full and a free needs a pending release, and
+Pr <= F <= B = 4. Further commits are therefore limited to B - F plus the
+frees still to come, and frees to Pr plus the releases among the tokens in
+flight. Either kind reaches at most 4 plus those tokens, and the tokens
+are already in the rows above. A count thus stays at or below
+238 + 12 = 250, 5 below the maximum. Up to 5 more registers on the token
+or event path would still fit the limit of 239.
 
 Resets
 ~~~~~~
