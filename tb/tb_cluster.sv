@@ -1044,6 +1044,15 @@ module tb_cluster;
       check_rate(p1, 0, write_ways1);
       check_pmu_status(p0);
       check_pmu_status(p1);
+
+      // the release comes before the read pass and waits for it
+      auto_release[p0] = 0;
+      auto_release[p1] = 0;
+      queue_token(p0, 1);
+      queue_token(p1, 1);
+      wait_quiet();
+      ahb_check(pmu_address(p0, PMU_STATE));
+      ahb_check(pmu_address(p1, PMU_STATE));
       close_write_route(0);
       close_write_route(1);
       open_read_route(0, p0);
@@ -1051,6 +1060,8 @@ module tb_cluster;
       wait_reads(p0, 1);
       wait_reads(p1, 1);
       wait_quiet();
+      auto_release[p0] = 1;
+      auto_release[p1] = 1;
       check_rate(p0, 1, read_ways0);
       check_rate(p1, 1, read_ways1);
       check_pmu(p0);
@@ -1339,7 +1350,46 @@ module tb_cluster;
       ahb_write(pmu_address(7, PMU_ERROR), 3);
       check_pmu_status(7);
       ahb_check(REG_ERRORS);
+      overflow_every_pmu();
+      for (int p = 0; p < 8; p++) stopped_pmu_ignores_tokens(p);
       check_all_events();
+    endtask
+
+    // every PMU holds fifteen pending dones without an error, and the sixteenth sets the flag
+    task automatic overflow_every_pmu();
+      pattern unit16 = make_pattern(0, 1, 16);
+      for (int p = 0; p < 8; p++) configure_pmu(p, 1, 128, unit16, unit16);
+      for (int i = 0; i < MAX_PENDING; i++) for (int p = 0; p < 8; p++) queue_token(p, 0);
+      wait_quiet();
+      ahb_clear();
+      for (int p = 0; p < 8; p++) begin
+        ahb_add(0, pmu_address(p, PMU_STATE));
+        ahb_add(0, pmu_address(p, PMU_ERROR));
+      end
+      ahb_add(0, REG_ERRORS);
+      ahb_execute();
+      for (int p = 0; p < 8; p++) queue_token(p, 0);
+      wait_quiet();
+      ahb_execute();
+      ahb_clear();
+      for (int p = 0; p < 8; p++) begin
+        ahb_add(1, pmu_address(p, PMU_ERROR), 1);
+        ahb_add(1, pmu_address(p, PMU_CTRL), 0);
+      end
+      ahb_add(0, REG_ERRORS);
+      ahb_execute();
+    endtask
+
+    // A stop written to a stopped PMU while release tokens arrive every cycle raises no error,
+    // because tokens are ignored while RUN is 0.
+    task automatic stopped_pmu_ignores_tokens(int p);
+      if (cl.pmu[p].run) stop_pmu(p);
+      for (int i = 0; i < 100; i++) queue_token(p, 1);
+      ahb_write(pmu_address(p, PMU_CTRL), 0);
+      if (tq_data.size() == 0) fail($sformatf("the release tokens to PMU %0d ended before the stop was written", p));
+      wait_quiet();
+      ahb_check(pmu_address(p, PMU_ERROR));
+      ahb_check(pmu_address(p, PMU_STATE));
     endtask
 
     // AHB-LITE
@@ -1490,6 +1540,7 @@ module tb_cluster;
       start_accepted(5, 2, 2048, make_pattern(0, 255, 1, 1, 255), make_pattern(2047, -255, 1, -1, 255));
       for (int p = 0; p < 8; p++) start_check_sweep(p);
       for (int p = 0; p < 8; p++) start_check_terms(p, p == 2 || p == 5);
+      for (int p = 0; p < 8; p++) start_check_sizes(p);
 
       // halt one PMU under traffic, snapshot and release it
       configure_pmu(0, 4, 128, unit16, unit16);
@@ -1754,6 +1805,39 @@ module tb_cluster;
       if (cl.pmu[p].run) fail($sformatf("start check terms: PMU %0d left running", p));
     endtask
 
+    // Each set bit of S is checked against B x S <= 4096 by a size just past the largest legal one
+    // with that bit set, so that S without the bit would pass. The largest legal size follows.
+    task automatic start_check_sizes(int p);
+      pattern legal = make_pattern(0, 1, 4);
+      bit [31:0] base = pmu_address(p, 0);
+      bit tried [int];
+      int largest;
+      int size;
+      int step;
+      program_pmu(p, 1, 32, legal, legal);
+      ahb_clear();
+      for (int buffers = 1; buffers <= MAX_BUFFERS; buffers++) begin
+        largest = 4096 / buffers / 32 * 32;
+        tried.delete();
+        for (int position = 5; position < 13; position++) begin
+          step = 1 << position;
+          size = largest + 32;
+          if ((size & step) == 0) size = (size | step) & ~(step - 1);
+          if (size > 8191 || size - step > largest || tried.exists(size)) continue;
+          tried[size] = 1;
+          ahb_add(1, base + PMU_BUFFER, buffer_word(buffers, size));
+          ahb_add(1, base + PMU_CTRL, 1);
+          ahb_add(0, base + PMU_CHECK);
+        end
+        ahb_add(1, base + PMU_BUFFER, buffer_word(buffers, largest));
+        ahb_add(1, base + PMU_CTRL, 1);
+        ahb_add(0, base + PMU_CTRL);
+        ahb_add(1, base + PMU_CTRL, 0);
+      end
+      ahb_execute();
+      if (cl.pmu[p].run) fail($sformatf("start check sizes: PMU %0d left running", p));
+    endtask
+
     task automatic start_accepted(int p, int buffers, int size, pattern wp, pattern rp);
       configure_pmu(p, buffers, size, wp, rp);
       check_pmu_status(p);
@@ -1765,6 +1849,8 @@ module tb_cluster;
       pattern unit16 = make_pattern(0, 1, 16);
       pattern single = make_pattern(0, 1, 1);
       longint start;
+      int events_before_hold [8];
+      int held_pairs [3] = '{0, 2, 6};
 
       // committed buffers wait for a read route and lose nothing
       configure_pmu(0, 4, 128, unit16, unit16);
@@ -1873,12 +1959,49 @@ module tb_cluster;
       check_pmu(6);
       close_all_routes();
 
-      // tok_out_ready held low under full traffic: every event still comes out
+      // the same with the skid buffer empty and only four vectors waiting in the PMU's write FIFO
+      configure_pmu(7, 1, 128, unit16, unit16);
+      open_write_route(1, 7);
+      queue_pass(1, 7);
+      for (int i = 0; i < 4; i++) queue_vector(1, random_vector());
+      wait_quiet();
+      close_write_route(1, 0);
+      cl.route_busy[1] = 1;
+      ahb_check(route_offset(1));
+      ahb_write(route_offset(0), 32'h17);
+      open_read_route(0, 7);
+      wait_reads(7, 1);
+      wait_route_idle(1);
+      open_write_route(1, 7);
+      for (int i = 0; i < 11; i++) queue_vector(1, random_vector());
+      queue_vector(1, random_vector(), FLAG_LAST | FLAG_DONE_AFTER);
+      wait_reads(7, 2);
+      wait_quiet();
+      check_pmu(7);
+      close_all_routes();
+
+      // tok_out_ready held low under full traffic: every event still comes out, and every event
+      // counter of the router passes 128 on the way
+      for (int p = 0; p < 8; p++) events_before_hold[p] = events_seen[p][0] + events_seen[p][1];
+      tok_out_hold = 1;
+      foreach (held_pairs[i]) begin
+        configure_pmu(held_pairs[i], 4, 32, single, single);
+        configure_pmu(held_pairs[i] + 1, 4, 32, single, single);
+        open_pair(held_pairs[i], 0, 0);
+        open_pair(held_pairs[i] + 1, 1, 1);
+        for (int n = 0; n < 130; n++) begin
+          queue_pass(0, held_pairs[i]);
+          queue_pass(1, held_pairs[i] + 1);
+        end
+        wait_reads(held_pairs[i], 130);
+        wait_reads(held_pairs[i] + 1, 130);
+        wait_quiet();
+        close_all_routes();
+      end
       configure_pmu(4, 4, 32, single, single);
       configure_pmu(5, 4, 32, single, single);
       open_pair(4, 0, 0);
       open_pair(5, 1, 1);
-      tok_out_hold = 1;
       for (int i = 0; i < 400; i++) begin
         queue_pass(0, 4);
         queue_pass(1, 5);
@@ -1887,13 +2010,13 @@ module tb_cluster;
       start = cycle;
       while (cycle - start < 1000 || (!tok_in_ready_seen_low && cycle - start < 4000)) @(posedge clk);
       if (!tok_in_ready_seen_low) fail("tok_in_ready never fell while events were held back");
-      if (events_seen[4][0] + events_seen[4][1] + events_seen[5][0] + events_seen[5][1] != 0) fail("events passed tok_out_ready low");
+      for (int p = 0; p < 8; p++)
+        if (events_seen[p][0] + events_seen[p][1] != events_before_hold[p]) fail($sformatf("events of PMU %0d passed tok_out_ready low", p));
       tok_out_hold = 0;
       wait_reads(4, 400);
       wait_reads(5, 400);
       wait_quiet();
-      check_pmu(4);
-      check_pmu(5);
+      for (int p = 0; p < 8; p++) check_pmu(p);
       close_all_routes();
       check_all_events();
     endtask
@@ -1969,7 +2092,46 @@ module tb_cluster;
       check_pmu(4);
       check_pmu(5);
       close_all_routes();
+      for (int p = 0; p < 8; p += 2) long_passes(p);
       check_all_events();
+    endtask
+
+    // One pass of each shape on two PMUs at full rate, long enough that every carry of the loop
+    // counters is taken: 512 vectors in the innermost loop (the most that a non-zero stride fits in
+    // 4096 words), and 2049 in each outer loop with a zero stride.
+    task automatic long_passes(int p);
+      pattern inner = make_pattern(0, 1, 512);
+      pattern middle = make_pattern(0, 1, 1, 0, 2049);
+      pattern outer = make_pattern(0, 1, 1, 0, 1, 0, 2049);
+      for (int k = 0; k < 2; k++) begin
+        wr_valid_percent[k] = 100;
+        rd_ready_percent[k] = 100;
+      end
+      tok_valid_percent = 100;
+      tok_out_ready_percent = 100;
+      release_delay = 0;
+      open_pair(p, 0, 0);
+      open_pair(p + 1, 1, 1);
+      for (int shape = 0; shape < 3; shape++) begin
+        for (int i = 0; i < 2; i++) begin
+          case (shape)
+            0: program_pmu(p + i, 1, 4096, inner, inner);
+            1: program_pmu(p + i, 2, 32, middle, outer);
+            default: program_pmu(p + i, 2, 32, outer, middle);
+          endcase
+          start_pmu(p + i);
+        end
+        queue_pass(0, p);
+        queue_pass(1, p + 1);
+        wait_reads(p, 1);
+        wait_reads(p + 1, 1);
+        wait_quiet();
+        check_events(p);
+        check_events(p + 1);
+      end
+      check_pmu(p);
+      check_pmu(p + 1);
+      close_all_routes();
     endtask
 
     // RANDOM
@@ -2153,6 +2315,17 @@ module tb_cluster;
       join
       wait_fclk(12);
       ahb_check(REG_HALT);
+
+      // an access taken one fclk cycle after rst_n falls, before the slave sees the reset
+      @(negedge fclk);
+      fall_time = $realtime;
+      fork
+        core_reset(20.0 * period_ns);
+        ahb_raw(0, REG_ID, 0, resp, value);
+      join
+      judge_reset_response(resp, result_time[0], fall_time, "ID read as the core reset falls");
+      wait_fclk(12);
+      ahb_check(REG_ID);
 
       // a 3 ns pulse between two fclk edges, with a write waiting
       ahb_write(REG_HALT, 32'h180);
