@@ -62,5 +62,16 @@ check-selftest: build/pmu/5_place.odb
 	grep -q "FAIL clock pin" build/ci/broken_pmu.log
 	grep -q "stands .* from the macro behind it" build/ci/broken_pmu.log
 
+# SIGN-OFF
+# Both levels to GDS, the whole sign-off of the PMU and then of the top, in
+# every mode, and the project's own checks. Every part runs, and the target
+# fails if any of them failed.
+signoff: pmu-gds pmu-views top-gds
+	@status=0; \
+	signoff run signoff/pmu.toml -j $(THREADS) || status=1; \
+	signoff run signoff/pmu_cluster.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*

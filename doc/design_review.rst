@@ -112,7 +112,8 @@ through it, cases R1 to R10 in a first review and S1 to S4 in a second.
        queues 500 events of each kind.
      - minor
      - 8-bit counters, and ``tok_in_ready`` falls while any counter is
-       within the token pipeline depth of its maximum.
+       within 16 of its maximum. At most 12 more events can reach a
+       counter after that (specification, "Event counters").
      - Bench routes run holding ``tok_out_ready`` low for 1000 cycles under
        full traffic and counting every event out.
    * - S1

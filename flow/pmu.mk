@@ -102,12 +102,21 @@ $(PMU_BUILD)/stamps/route: pmu-force $(PMU_BUILD)/7_grt.odb
 $(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
 	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_route.log flow/common/route.tcl
 
+# REPAIR ON THE ROUTED BLOCK
+# Timing is repaired once more with extracted parasitics, and only the nets
+# of changed cells are routed again.
+$(PMU_BUILD)/stamps/eco: pmu-force $(PMU_BUILD)/8_route.odb
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/eco.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/9_eco.odb: $(PMU_BUILD)/stamps/eco
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_eco.log flow/common/eco.tcl
+
 # EXTRACTION AND HAND-OFF NETLIST
-$(PMU_BUILD)/stamps/final: pmu-force $(PMU_BUILD)/8_route.odb
-	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/final.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+$(PMU_BUILD)/stamps/final: pmu-force $(PMU_BUILD)/9_eco.odb
+	$(call pmu_stamp,$(PMU_BUILD)/9_eco.odb flow/common/final.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/final.odb: $(PMU_BUILD)/stamps/final
-	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_final.log flow/common/final.tcl
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/10_final.log flow/common/final.tcl
 
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
@@ -121,7 +130,7 @@ $(PMU_BUILD)/final.gds: $(PMU_BUILD)/final.odb
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=pmu -rd in_def=$(PMU_BUILD)/final.def \
 		-rd in_files="$(PMU_KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(PMU_BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(PMU_BUILD)/logs/10_gds.log 2>&1
+		-r $(FLOW_HOME)/util/def2stream.py > $(PMU_BUILD)/logs/11_gds.log 2>&1
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(PMU_BUILD)/final.def \
 		-rd image=$(PMU_BUILD)/final.png -rd lefs="$(PMU_LEFS)"
 
@@ -140,11 +149,21 @@ $(PMU_BUILD)/stamps/early_views: pmu-force $(PMU_BUILD)/5_place.odb
 	$(call pmu_stamp,$(PMU_BUILD)/5_place.odb flow/pmu/views.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/early/pmu_ss.lib: $(PMU_BUILD)/stamps/early_views
-	PMU_VIEW_EARLY=1 PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ss.log flow/pmu/views.tcl
-	PMU_VIEW_EARLY=1 PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ff.log flow/pmu/views.tcl
+	PMU_VIEW_SOURCE=early PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ss.log flow/pmu/views.tcl
+	PMU_VIEW_SOURCE=early PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ff.log flow/pmu/views.tcl
+
+# TRIAL VIEWS
+# From the globally routed block, with its clock tree, so that the top can
+# be built while the block is routed.
+$(PMU_BUILD)/stamps/trial_views: pmu-force $(PMU_BUILD)/7_grt.odb
+	$(call pmu_stamp,$(PMU_BUILD)/7_grt.odb flow/pmu/views.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/trial/pmu_ss.lib: $(PMU_BUILD)/stamps/trial_views
+	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_ss.log flow/pmu/views.tcl
+	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_ff.log flow/pmu/views.tcl
 
 # TARGETS
-.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-final pmu-gds pmu-views pmu-early-views
+.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-eco pmu-final pmu-gds pmu-views pmu-early-views pmu-trial-views
 pmu-synth: $(PMU_BUILD)/synth.v
 pmu-floorplan: $(PMU_BUILD)/2_floorplan.odb
 pmu-pdn: $(PMU_BUILD)/3_pdn.odb
@@ -153,10 +172,12 @@ pmu-place: $(PMU_BUILD)/5_place.odb
 pmu-cts: $(PMU_BUILD)/6_cts.odb
 pmu-grt: $(PMU_BUILD)/7_grt.odb
 pmu-route: $(PMU_BUILD)/8_route.odb
+pmu-eco: $(PMU_BUILD)/9_eco.odb
 pmu-final: $(PMU_BUILD)/final.odb
 pmu-gds: $(PMU_BUILD)/final.gds
 pmu-views: $(PMU_BUILD)/pmu_ss.lib
 pmu-early-views: $(PMU_BUILD)/early/pmu_ss.lib
+pmu-trial-views: $(PMU_BUILD)/trial/pmu_ss.lib
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(PMU_SAVED_GOAL)

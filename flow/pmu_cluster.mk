@@ -22,7 +22,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 CLUSTER_ORFS_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/pmu_cluster/base
 
 CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
-	CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
+	FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
 	openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 CLUSTER_SCRIPTS = $(CLUSTER_FLOW)/setup.tcl $(CLUSTER_FLOW)/checks.tcl \
@@ -36,7 +36,7 @@ define cluster_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place cluster-force
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts cluster-force
 cluster-force:
 
 # SYNTHESIS
@@ -102,3 +102,67 @@ $(CLUSTER_BUILD)/5_place.odb: $(CLUSTER_BUILD)/stamps/place
 		-rd image=$(CLUSTER_BUILD)/5_place.png -rd lefs="$(CLUSTER_LEFS)"
 
 top-place: $(CLUSTER_BUILD)/5_place.odb
+
+# CLOCK TREE
+$(CLUSTER_BUILD)/stamps/cts: $(CLUSTER_BUILD)/5_place.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_FLOW)/cts.tcl \
+		$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+
+$(CLUSTER_BUILD)/6_cts.odb: $(CLUSTER_BUILD)/stamps/cts
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/6_cts.log $(CLUSTER_FLOW)/cts.tcl
+
+top-cts: $(CLUSTER_BUILD)/6_cts.odb
+
+# GLOBAL ROUTE, DETAILED ROUTE, EXTRACTION
+# The same stages as the PMU's, read with the top's settings.
+PYTHON_EXE ?= python3
+CLUSTER_BACK = $(CLUSTER_ROOT)/flow/pmu_cluster/level.tcl $(CLUSTER_ROOT)/flow/common/backend.tcl \
+	$(CLUSTER_ROOT)/flow/common/kit.tcl $(CLUSTER_ROOT)/flow/common/report.tcl \
+	$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS)
+
+$(CLUSTER_BUILD)/stamps/grt: $(CLUSTER_BUILD)/6_cts.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/grt.tcl)
+
+$(CLUSTER_BUILD)/7_grt.odb: $(CLUSTER_BUILD)/stamps/grt
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/7_grt.log $(CLUSTER_ROOT)/flow/common/grt.tcl
+
+$(CLUSTER_BUILD)/stamps/route: $(CLUSTER_BUILD)/7_grt.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/route.tcl)
+
+$(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
+
+$(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_route.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/eco.tcl)
+
+$(CLUSTER_BUILD)/9_eco.odb: $(CLUSTER_BUILD)/stamps/eco
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_eco.log $(CLUSTER_ROOT)/flow/common/eco.tcl
+
+$(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_eco.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl)
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/10_final.log $(CLUSTER_ROOT)/flow/common/final.tcl
+
+# GDS
+# The PMU's layout is merged in from its own GDS.
+CLUSTER_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_ROOT)/build/pmu/final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CLUSTER_BUILD)/klayout.lyt \
+		--lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=pmu_cluster -rd in_def=$(CLUSTER_BUILD)/final.def \
+		-rd in_files="$(CLUSTER_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(CLUSTER_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_BUILD)/logs/11_gds.log 2>&1
+	klayout -zz -r $(CLUSTER_ROOT)/flow/common/layout_image.py -rd layout=$(CLUSTER_BUILD)/final.def \
+		-rd image=$(CLUSTER_BUILD)/final.png -rd lefs="$(CLUSTER_LEFS)"
+
+.PHONY: top-grt top-route top-eco top-final top-gds
+top-grt: $(CLUSTER_BUILD)/7_grt.odb
+top-route: $(CLUSTER_BUILD)/8_route.odb
+top-eco: $(CLUSTER_BUILD)/9_eco.odb
+top-final: $(CLUSTER_BUILD)/final.odb
+top-gds: $(CLUSTER_BUILD)/final.gds

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Figures are at SS with 5% derates and ideal clocks unless a record says
-otherwise. Hold is with ideal clocks and no repair. Overflow and DRC are
-empty until global and detailed routing run.
+Figures are at SS with 5% derates. Placement rows have ideal clocks and no
+hold repair; later rows have the built tree and both corners, hold being
+the worse of SS and FF. Overflow and DRC are empty until global and
+detailed routing run.
 
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 run                    commit  stage        WNS ps     TNS ps       hold ps  overflow DRC   area
@@ -16,7 +17,14 @@ cluster, merge at head 10766b0 placement    -634.8     -3,478,063   10.2     \- 
 cluster, spine reg     e1b57c3 placement    -640.5     -3,630,179   10.2     \-       \-    L 210,563 um2
 cluster, two chains    fcfc6d1 placement    -478.2     -27,266      10.0     \-       \-    L 227,480 um2, 65.0%
 cluster, router, reset c29abc4 placement    -185.9     -28,972      9.7      \-       \-    L 227,480 um2, 65.1%
+cluster, router inputs ca08ab1 placement   +4.9       0            10.4     \-       \-    L 227,480 um2
+pmu, stock tree        a9a6848 clock tree   \-         \-           \-       \-       \-    hold repair ran out (RSZ-0060)
+pmu, split gates       a9a6848 clock tree   +5.9       0            6.5      \-       \-    53.3%, 2,580 hold buffers
+pmu, adjustment 0.25   a9a6848 global route \-         \-           \-       2,740    \-    stopped at iteration 20
+pmu, kit slew limit    a9a6848 global route -94.7      -2,389       -3.0     0        \-    53.8%
+pmu, slew limit 150    this    global route -39.5      -110         -2.6     0        \-    56.1%, 2,953 hold buffers
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
-Records: pmu_first_synthesis.rst, pmu_placement.rst, top_placement.rst.
+Records: pmu_first_synthesis.rst, pmu_placement.rst, top_placement.rst,
+pmu_clock_tree.rst, pmu_routing.rst.

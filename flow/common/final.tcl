@@ -4,7 +4,7 @@ source flow/common/backend.tcl
 source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file

@@ -12,16 +12,32 @@ kit_set_rc
 kit_set_dont_use
 
 # GLOBAL ROUTE
-# M1 carries only the rails and the cells' own pins.
+# M1 carries only the rails and the cells' own pins. With the platform's
+# adjustment of 0.25 the PMU's channels between register files overflowed in
+# 2,328 gcells by one or two tracks, with 37% of all tracks in use. At 0.10
+# five iterations left 49.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers 0.10
+
+# The tree's double-spacing rule made the router drop it again net by net at
+# the top (GRT-0273), each time rerunning its overflow iterations, so the
+# clock nets are routed at the default width and spacing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
+# The kit's slew limit of 320 ps let BUFx2 cells drive 43 fF of routed wire
+# at 286 ps, which cost the gate behind them another 150 ps. The flow holds
+# slews to the level's own limit.
 estimate_parasitics -global_routing
 file delete $build/grt_timing.txt
 flow_stage_summary $build/grt_timing.txt "global route, before repair"
+set_max_transition $max_slew [current_design]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10

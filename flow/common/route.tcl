@@ -12,8 +12,7 @@ kit_set_rc
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -output_drc $build/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/antenna.rpt
 

@@ -4,3 +4,4 @@ set mode_variable PMU_SDC_MODE
 set signal_layers M2-M6
 set clock_layers M4-M6
 set view_libs {}
+set max_slew 150

@@ -8,25 +8,32 @@ set corner $::env(PMU_VIEW_CORNER)
 set suffix [string tolower $corner]
 
 # The early views come from the placed block, for checks that run before the
-# block is routed.
-set early [expr {[info exists ::env(PMU_VIEW_EARLY)] && $::env(PMU_VIEW_EARLY)}]
-set out [expr {$early ? "build/pmu/early" : "build/pmu"}]
+# block is routed, and the trial views from the globally routed block, with
+# its clock tree, so that the top can start before the block is finished.
+set source [expr {[info exists ::env(PMU_VIEW_SOURCE)] ? $::env(PMU_VIEW_SOURCE) : "final"}]
+switch -- $source {
+    early   { set database build/pmu/5_place.odb }
+    trial   { set database build/pmu/7_grt.odb }
+    final   { set database build/pmu/final.odb }
+    default { error "unknown view source $source" }
+}
+set out [expr {$source eq "final" ? "build/pmu" : "build/pmu/$source"}]
 file mkdir $out
-read_db [expr {$early ? "build/pmu/5_place.odb" : "build/pmu/final.odb"}]
+read_db $database
 kit_read_libs $corner
 
 # The views are written without drivers, because write_timing_model would add
 # the clock driver's delay to every arc, and with the scan enable free, so that
 # the top times it in shift mode.
-set ::clock_tree_built [expr {!$early}]
+set ::clock_tree_built [expr {$source ne "early"}]
 set ::env(PMU_SDC_NO_DRIVERS) 1
 set ::env(PMU_SDC_SCAN_FREE) 1
 flow_read_sdc constraints/pmu.sdc
-if {$early} {
+if {$source eq "final"} {
+    read_spef build/pmu/final.spef
+} else {
     kit_set_rc
     estimate_parasitics -placement
-} else {
-    read_spef build/pmu/final.spef
 }
 
 # TIMING MODEL

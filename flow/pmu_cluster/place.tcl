@@ -61,6 +61,13 @@ for {set k 0} {$k < 8} {incr k} {
     puts [format "slice %d: %d cells, %.1f um2, y %.2f to %.2f" $k [llength $members] $area $y1 $y2]
 }
 
+# TIE CELLS
+# Synthesis keeps the modules apart, so their constant inputs meet one tie
+# cell, which drove 1,097 pins across the whole L. Each pin gets its own.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 2 [lindex [get_lib_pins */$port] 0]
+}
+
 # Slice cells may come from anywhere along the spine.
 detailed_placement -max_displacement 500
 

@@ -1,0 +1,59 @@
+PMU global route
+================
+
+Congestion
+----------
+
+The first global route of the clock-tree database used the platform's
+layer adjustment of 0.25 on M2 to M6. After five iterations 2,328 gcells
+were over capacity by one or two tracks, with 37% of all tracks in use.
+The congestion report put them in the channels between the register file
+columns, on the write data of the banks:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:_06553_ ... net:bank_write_data\[837\] net:net7162
+       comment: capacity:6 usage:7 overflow:1
+
+The overflow is local and the layers are lightly used overall, so the
+adjustment is now 0.10. Five iterations then left 49 gcells over, and the
+full run ended with none:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              379776        143476           37.78%             0 /  0 /  0
+   M3              511288        252178           49.32%             0 /  0 /  0
+   M4              381511         76946           20.17%             0 /  0 /  0
+   M5              412650         90604           21.96%             0 /  0 /  0
+   M6              358206         81744           22.82%             0 /  0 /  0
+
+Slew
+----
+
+Read with global-route parasitics, setup fell from +5.9 ps after the
+clock tree to -154.1 ps (TNS -15.6 ns). The worst paths run from the write
+FIFO's read select through the FIFO's output multiplexer and the write
+crossbar into the register files' write data. On them BUFx2 cells drove
+43 fF of routed wire at a 286 ps slew, inside the kit's 320 ps limit, and
+the gate behind each took another 150 ps. The first repair, with the
+kit's limit, ended at -94.7 ps (TNS -2.4 ns).
+
+The flow now sets a slew limit of its own, 150 ps, before the repair.
+repair_design then mended 1,470 nets (1,227 cells resized, 2,504 buffers,
+5% more area) and left six endpoints at -49.9 ps, which repair_timing
+closed:
+
+=================================== ========== ========== =========
+global route                         WNS ps     TNS ps     hold ps
+=================================== ========== ========== =========
+before repair                        -154.1     -15,625    -14.5
+repair at the kit's slew limit       -94.7      -2,389     -3.0
+repair at 150 ps                     -39.5      -110       -2.6
+=================================== ========== ========== =========
+
+The last row is after hold repair in both modes and legalization. Eight
+endpoints remain, in the read crossbar's output words and the register
+files' write data. On the worst the launching flop is clocked 57 ps after
+the capturing one, so it is left to the repair on the routed database.
