@@ -16,7 +16,7 @@ include scripts/checks.mk
 
 .PHONY: all model ci ci-signoff ci-flow check-pmu-floorplan check-top-floorplan check-selftest signoff clean
 
-all: top-place
+all: pmu-gds pmu-views top-gds
 
 # LEVELS
 # The top is built on the partition's views, which pmu.mk writes.

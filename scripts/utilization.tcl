@@ -202,7 +202,9 @@ figure "flat SLVT share of cells" [expr {100.0 * $flat_slvt / $flat_cells}] % <=
 # CHANNELS
 # A PMU's port edge faces the spine and the west end of each arm faces the
 # head column, so neither is a channel. Every other side meets a neighbour
-# in its arm or the die edge, and that gap is a plain channel.
+# in its arm or the die edge, and that gap is a plain channel, except the
+# room east of each arm's last PMU, which the floorplan sets by the outline
+# (31.7 um in the north arm) and which is reported without a limit.
 set pmus {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pmu"} continue
@@ -243,7 +245,7 @@ foreach arm {R0 MX} {
             set next [lindex $members [expr {$k + 1}]]
             lappend channels "$name to [lindex $next 0]" [expr {[lindex $next 2] - $x2}]
         } else {
-            lappend channels "$name east edge" [edge_gap $outline east $x1 $y1 $x2 $y2]
+            figure "room east of $name" [edge_gap $outline east $x1 $y1 $x2 $y2] um
         }
         foreach {label width} $channels {
             figure "channel $label" $width um <= $channel_limit

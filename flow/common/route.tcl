@@ -11,9 +11,10 @@ flow_read_sdc $sdc_file
 kit_set_rc
 
 # DETAILED ROUTE
+# The router stops after route_iterations passes and reports what is left.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build/antenna.rpt
 
 # FILLERS

@@ -1,0 +1,64 @@
+Top placement and clock tree
+============================
+
+Both runs below read the PMU's trial views, written from the PMU's
+globally routed database with its clock tree (``make pmu-trial-views``),
+because the routed PMU was not finished. The routed views replace them
+for sign-off.
+
+Placement
+---------
+
+The token router's registered event inputs and holding register (commit
+ca08ab1) removed both router classes. With the scan enable held at 0 in
+the functional mode, the scan-enable class is gone as well:
+
+.. code-block:: text
+
+   placed, SS and FF, func
+   setup WNS -5.4 ps, TNS -5.5 ps, hold WNS -9.5 ps
+   scan_out[32] (output)                 870.00  875.38   -5.38 (VIOLATED)
+   u_switch/g_read[0].pending[3]$_SDFF_PN0_/D ...           4.44 (MET)
+
+The first global route of this placement showed one tie cell driving
+1,097 pins across the L (``GRT-0281 Net _004_ has a large fanout``): the
+modules are synthesized apart, so their constant inputs met one TIELO
+cell. Placement now gives every tie pin its own cell.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge between ``u_pmu1`` and ``u_pmu2``. A
+BUFx12f beside the pin drives a 136 um segment north to a BUFx16f root
+just above the south arm's pin row. Eight branches of 350 um each reach
+the PMU clock pins. Each has a buffer at the root, a BUFx12f at its
+branch point and a BUFx24 3 um outside the PMU pin, and the near PMUs
+take their extra wire through the branch point. 26 register taps of
+426 um each feed 12 groups of ungated registers and 14 groups of clock
+gates. A line of BUFx8 stages at the root places each tap where its
+registers' mean arrival equals the PMU pin arrival plus the insertion in
+the PMU's view (``max_clock_tree_path``), at SS and FF together. The
+leaves are built by ``clock_tree_synthesis -clk_nets`` on the tap nets,
+the gated nets and ``fclk``.
+
+=========================================== ================ ================
+figure (placement estimates)                 SS               FF
+=========================================== ================ ================
+``clk`` pin to PMU clock pins                285.1 to 292.7   192.7 to 196.7
+PMU view insertion                           162.1 to 237.5   103.6 to 163.3
+``clk`` pin to top registers                 495.3 to 562.8   324.6 to 372.0
+mean of the top registers                    535.0            345.4
+=========================================== ================ ================
+
+The pin-to-PMU budget (300 ps) and the total (600 ps) are met. The top
+registers spread over 67.5 ps at SS, against 60 ps in the integration
+notes. After repair the tree stage read setup WNS -3.9 ps (TNS -5.6 ps)
+and hold WNS -28.8 ps at SS and -29.6 ps at FF, with 11,732 hold buffers
+(7.66% of cell area). The hold misses sit on scan inputs of the read FIFO
+entries, where neighbours in a chain hang on different gates, on write
+FIFO entries behind late gates, and on the slices' read data from the
+PMUs. Hold repair stopped at its buffer budget.
+
+Open: the register spread at the top, hold, and the view insertion used
+as the target (the maximum; the mean of minimum and maximum may serve
+better). None of these figures is from a routed or extracted layout.
