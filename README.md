@@ -21,7 +21,7 @@ Both levels are synthesized at full size, placed on their floorplans and
 given clock trees. The PMU is globally routed with no overflow and
 detailed routing is running; the top's global route does not converge
 (runs/top_global_route.rst). The whole sign-off has not run at either
-level, so **nothing is signed off**. Figures come from commit @COMMIT@
+level, so **nothing is signed off**. Figures come from commit 2551c68
 and the runs that runs/runs.rst lists.
 
 | target (the specification's) | measured | from |
