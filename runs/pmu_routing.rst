@@ -57,3 +57,31 @@ The last row is after hold repair in both modes and legalization. Eight
 endpoints remain, in the read crossbar's output words and the register
 files' write data. On the worst the launching flop is clocked 57 ps after
 the capturing one, so it is left to the repair on the routed database.
+
+Detailed route
+--------------
+
+The first detailed route ran 43 iterations at 8 threads and stood at three
+violations from the 35th on, until the 43rd took 41 minutes alone. It was
+stopped, and the router now ends after 30 iterations. The rerun (14 threads,
+77 minutes) ended with five violations, all on M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5.
+   Viol/Layer          M3
+   Metal Spacing        4
+   Short                1
+   [INFO ANT-0002] Found 0 net violations.
+
+Iterations 0 to 2 took 7 to 10 minutes each (20,815, 7,914 and 7,880
+violations), and from the 15th on about a minute each. The run read the
+global-route database from before the tree's non-default rule was taken
+off the clock nets.
+
+Read with extracted parasitics (OpenRCX, the platform's rules), the routed
+block has setup WNS -59.0 ps (TNS -571.5 ps) at SS and hold WNS +0.1 ps.
+The worst paths end in the read crossbar's output words, where an AO21x1
+drives 39 fF at a 512 ps slew and the capturing flop is clocked 59 ps
+before the launching one, and in the register files' write data. The
+repair on the routed block starts from here.

@@ -23,6 +23,7 @@ pmu, split gates       a9a6848 clock tree   +5.9       0            6.5      \- 
 pmu, adjustment 0.25   a9a6848 global route \-         \-           \-       2,740    \-    stopped at iteration 20
 pmu, kit slew limit    a9a6848 global route -94.7      -2,389       -3.0     0        \-    53.8%
 pmu, slew limit 150    c22bef5 global route -39.5      -110         -2.6     0        \-    56.1%, 2,953 hold buffers
+pmu, 30 iterations     2551c68 routed       -59.0      -572         +0.1     0        5     56.1%, extracted
 cluster, trial views   c22bef5 placement    -5.4       -5.5         -9.5     \-       \-    L 65.1%
 cluster, trunk         c22bef5 clock tree   -3.9       -5.6         -29.6    \-       \-    11,732 hold buffers, 7.66%
 cluster, trunk         c22bef5 global route \-         \-           \-       43,984   \-    five iterations, stopped

@@ -8,6 +8,7 @@ read_db $build/8_route.odb
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
+kit_set_rc
 kit_set_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_max_transition $max_slew [current_design]
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set ::env($mode_variable) shift

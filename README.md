@@ -18,9 +18,9 @@ The placed cluster on its L outline is in runs/pmu_cluster_place.png.*
 ## Status
 
 Both levels are synthesized at full size, placed on their floorplans and
-given clock trees. The PMU is globally routed with no overflow and
-detailed routing is running; the top's global route does not converge
-(runs/top_global_route.rst). The whole sign-off has not run at either
+given clock trees. The PMU is routed with five DRC violations left on M3
+and no antenna violation; its repair on the routed block is running. The
+top's global route does not converge (runs/top_global_route.rst). The whole sign-off has not run at either
 level, so **nothing is signed off**. Figures come from commit 2551c68
 and the runs that runs/runs.rst lists.
 
@@ -31,8 +31,9 @@ and the runs that runs/runs.rst lists.
 | 28,000 cells per partition (planned) | 27,892 after synthesis, 38,019 instances after global-route repair | runs/pmu_first_synthesis.rst, runs/pmu_routing.rst |
 | 16,000 cells at the top (planned) | 42,975 after synthesis, PMUs as black boxes (the two read FIFOs hold 6,144 flops) | runs/pmu_first_synthesis.rst |
 | 53% utilization in the partition | 51.4% placed, 56.1% after global-route repair (130.5 x 132.0 um) | runs/pmu_routing.rst |
-| setup at SS with OCV, 1.0 GHz, partition | +5.9 ps after the clock tree; -39.5 ps (8 endpoints) at global route | runs/pmu_clock_tree.rst, runs/pmu_routing.rst |
-| hold at SS and FF, partition | +6.5 ps after the clock tree; -2.6 ps at global route | runs/pmu_routing.rst |
+| setup at SS with OCV, 1.0 GHz, partition | +5.9 ps after the clock tree; -39.5 ps at global route; -59.0 ps routed and extracted (TNS -572 ps) | runs/pmu_clock_tree.rst, runs/pmu_routing.rst |
+| hold at SS and FF, partition | +6.5 ps after the clock tree; -2.6 ps at global route; +0.1 ps routed and extracted | runs/pmu_routing.rst |
+| DRC-clean routing | PMU: 5 violations on M3 after 30 router iterations, no antenna violation | runs/pmu_routing.rst |
 | setup at SS with OCV, 1.0 GHz, top | -5.4 ps placed; -3.9 ps after the clock tree (trial PMU views) | runs/top_clock_tree.rst |
 | hold at SS and FF, top | -28.8 ps and -29.6 ps after the clock tree (open) | runs/top_clock_tree.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 223 to 266 ps at SS from the driving cell's input, 44 ps spread (placement estimates) | runs/pmu_clock_tree.rst |
@@ -45,8 +46,9 @@ and the runs that runs/runs.rst lists.
 | coverage 90% of lines and branches | top 99.38% and 99.42%, PMU 100% and 100% | `signoff run --only coverage` |
 | IR drop 3%, DRC, LVS, equivalence, gate simulation | not run: no finished layout yet | |
 
-Open: the PMU's detailed route and the repair on the routed block, the
-top's routing congestion, the top's hold, every sign-off check that needs
+Open: the PMU's five routing violations, its setup after routing and the
+repair on the routed block, its GDS and views, the top's routing
+congestion, the top's hold, every sign-off check that needs
 a layout, flat timing on routed netlists, and RTL freeze. Closed at this
 stage: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, and `signoff run --early` at both levels. The project's
