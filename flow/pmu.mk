@@ -151,6 +151,7 @@ $(PMU_BUILD)/stamps/early_views: pmu-force $(PMU_BUILD)/5_place.odb
 $(PMU_BUILD)/early/pmu_ss.lib: $(PMU_BUILD)/stamps/early_views
 	PMU_VIEW_SOURCE=early PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ss.log flow/pmu/views.tcl
 	PMU_VIEW_SOURCE=early PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_ff.log flow/pmu/views.tcl
+	PMU_VIEW_SOURCE=early PMU_VIEW_CORNER=TT $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/early_views_tt.log flow/pmu/views.tcl
 
 # TRIAL VIEWS
 # From the globally routed block, with its clock tree, so that the top can
@@ -161,6 +162,7 @@ $(PMU_BUILD)/stamps/trial_views: pmu-force $(PMU_BUILD)/7_grt.odb
 $(PMU_BUILD)/trial/pmu_ss.lib: $(PMU_BUILD)/stamps/trial_views
 	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=SS $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_ss.log flow/pmu/views.tcl
 	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=FF $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_ff.log flow/pmu/views.tcl
+	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=TT $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_tt.log flow/pmu/views.tcl
 
 # TARGETS
 .PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-eco pmu-final pmu-gds pmu-views pmu-early-views pmu-trial-views
