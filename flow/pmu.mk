@@ -71,7 +71,7 @@ $(PMU_BUILD)/4_scan.odb: $(PMU_BUILD)/stamps/scan
 # PLACEMENT
 # The layout picture is drawn by KLayout from the DEF.
 PMU_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
 $(PMU_BUILD)/stamps/place: pmu-force $(PMU_BUILD)/4_scan.odb
 	$(call pmu_stamp,$(PMU_BUILD)/4_scan.odb flow/pmu/place.tcl $(PMU_COMMON) $(PMU_SDC))
@@ -121,7 +121,7 @@ $(PMU_BUILD)/final.odb: $(PMU_BUILD)/stamps/final
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written beside the DEF. The register file has no layout in the kit.
-PMU_KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+PMU_KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(PMU_BUILD)/final.gds: $(PMU_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -93,7 +93,8 @@ $(CLUSTER_BUILD)/stamps/place: $(CLUSTER_BUILD)/4_scan.odb cluster-force
 
 # The layout picture is drawn by KLayout from the DEF.
 CLUSTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PMU_LEF)
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PMU_LEF)
 
 $(CLUSTER_BUILD)/5_place.odb: $(CLUSTER_BUILD)/stamps/place
 	@mkdir -p $(CLUSTER_BUILD)/logs
@@ -147,7 +148,8 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
 
 # GDS
 # The PMU's layout is merged in from its own GDS.
-CLUSTER_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
+CLUSTER_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_ROOT)/build/pmu/final.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

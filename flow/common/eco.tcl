@@ -4,14 +4,20 @@ source flow/common/backend.tcl
 source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
+# REPAIR ON THE ROUTED BLOCK
+# The repair swaps cells on failing paths to their SLVT twins, which have
+# the same footprint and pins (only the implant layer differs), so no wire
+# changes and the block needs no new routing. A repair that added or moved
+# cells and rerouted their 2,377 nets crashed the detailed router after 46
+# minutes on the PMU (signal 11 after checkConnectivity errors on nets it
+# had not touched).
 read_db $build/8_route.odb
+set kit_vts {LVT SLVT}
+read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
 kit_set_rc
-kit_set_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.10
 
 # EXTRACTED PARASITICS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -21,53 +27,94 @@ read_spef -corner FF $build/eco_start.spef
 file delete $build/eco_timing.txt
 flow_stage_summary $build/eco_timing.txt "routed, before the repair"
 
-# REPAIR
-# Cells that the repair adds, resizes or moves lose their wires, and only
-# their nets are routed again.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-remove_fillers
-global_route -start_incremental
-set_max_transition $max_slew [current_design]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set ::env($mode_variable) shift
-flow_read_sdc $sdc_file
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set ::env($mode_variable) func
-flow_read_sdc $sdc_file
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+# The SLVT twin of a master, or nothing.
+# Clock gates stay as they are: a faster gate moves its registers' clock.
+proc eco_twin {master} {
+    if {[string match ICG* [$master getName]]} {
+        return NULL
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $name]
+}
+
+# The database instance of a pin, or NULL for a port.
+proc eco_instance {pin} {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+        return NULL
+    }
+    return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# Instances on the worst setup paths of both modes, one path an endpoint.
+proc eco_setup_instances {count} {
+    set insts [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set inst [eco_instance [get_property $point pin]]
+            if {$inst ne "NULL"} {
+                dict set insts [$inst getName] $inst
+            }
         }
     }
+    return [dict values $insts]
 }
-dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "repair: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
-# DETAILED ROUTE
-if {[dict size $touched]} {
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Each round swaps every LVT cell on the failing paths, then times again.
+set swapped [dict create]
+for {set round 0} {$round < 10} {incr round} {
+    set changes 0
+    foreach inst [eco_setup_instances 2000] {
+        set twin [eco_twin [$inst getMaster]]
+        if {$twin eq "NULL"} continue
+        dict set swapped [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr changes
+    }
+    puts [format "eco round %d: %d cells to SLVT, setup WNS %.1f ps" $round $changes [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {!$changes} break
 }
-check_antennas -report_file $build/eco_antenna.rpt
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+
+# A swap that broke hold, in either mode, is taken back on the failing hold
+# paths.
+proc eco_revert_hold {} {
+    global swapped
+    set reverted 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set inst [eco_instance [get_property $point pin]]
+            if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+                dict unset swapped [$inst getName]
+                incr reverted
+            }
+        }
+    }
+    return $reverted
+}
+
+# The functional mode is judged in the state the stage started in. A mode
+# read after another in one session gave other slacks than a fresh session
+# (on the PMU: shift setup -954 ps against +9,053 ps, and func hold -1.8 ps
+# against +0.1 ps after a second read of func), so func is read only once,
+# and the shift figures below serve the hold check only.
+proc eco_revert_all {mode} {
+    for {set round 0} {$round < 5} {incr round} {
+        set reverted [eco_revert_hold]
+        puts "eco: $reverted cells back to LVT for hold in $mode"
+        if {!$reverted} break
+    }
+}
+eco_revert_all func
+flow_stage_summary $build/eco_timing.txt "after the repair"
+set ::env($mode_variable) shift
+flow_read_sdc $sdc_file
+eco_revert_all shift
+puts "eco: [dict size $swapped] cells left on SLVT"
+flow_stage_summary $build/eco_timing.txt "after the repair, shift (hold only)"
+
 check_placement -verbose
 flow_check_supplies
 write_db $build/9_eco.odb

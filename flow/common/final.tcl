@@ -5,6 +5,8 @@ source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $build/9_eco.odb
+# The repair on the routed block may have swapped cells to SLVT.
+set kit_vts {LVT SLVT}
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
@@ -23,7 +25,7 @@ tee -quiet -append -file $build/final_timing.txt {report_check_types -max_slew -
 set ::env($mode_variable) shift
 flow_read_sdc $sdc_file
 file delete $build/final_timing_shift.txt
-flow_stage_summary $build/final_timing_shift.txt "routed, extracted, shift"
+flow_stage_summary $build/final_timing_shift.txt "routed, extracted, shift (read after func in one session)"
 
 # HAND-OFF FILES
 write_db $build/final.odb
