@@ -18,6 +18,13 @@ sdc = ["constraints/pmu.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/model/fakeregfile_128x64.v"]
 
+# No writable PMU register has a field in bits 31:28 or 15:13 (Golmud-PMU
+# interface, "PMU registers"), so those write-data bits are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a field in bits 31:28 or 15:13 (interface, PMU registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
