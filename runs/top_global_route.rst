@@ -28,6 +28,49 @@ PMUs take M1 to M6 over 138,000 um2 of the L, so a net that crosses a PMU
 has only the vertical M7 above it, and horizontal traffic must pass
 through the spine and the 9.9 um channels.
 
-Not done: a floorplan change for this (a taller spine under the notch, or
-the east end of the buses moved off the south arm), detailed routing,
-extraction and sign-off of the top.
+Probes
+------
+
+Each probe below is a global route of a placed database (trial PMU
+views), adjustment 0.10, three overflow iterations with
+``-allow_congestion``, its congestion report binned in 25 um squares
+(probe script not in the repository; the stage itself routes with 50
+iterations). Overflow counts tracks summed over gcells.
+
+The trial placement gave 64,111. Half of it (16,000) lay in gcells with no
+capacity in the routing direction, that is over the PMUs, which leave only
+the vertical M7: the scan pins sat on the south edge east of the AHB
+pins, under ``u_pmu0``, and the chains into the PMUs' port edges and their
+repair buffers' wires crossed the south arm (a band at y 0 to 100 um from
+x 50 to 550 um). The rest lay beside the slices' write registers: each
+slice, fenced 10 um deep, had its write select and register packed by the
+legalizer into a block of about 40 by 10 um beside its PMU's write pins,
+through which the write buses and the read chains of the neighbouring
+slices pass.
+
+=========================================== ========== ============ =========
+placement (trial views)                      overflow   setup WNS    hold
+=========================================== ========== ============ =========
+trial: scan south, strips 10 um, density 0.6 64,111     -5.4         -9.5
+A: scan west, strips 30 um, density 0.45     19,327     -213.9       -9.6
+B: as A, routability-driven placement        17,005     -221.0       -9.6
+C: scan west, strips 30 um + padding, 0.6    11,081     -281.5       -9.5
+D: scan west, strips 10 um + padding, 0.6    64,525     -2.0         -9.5
+E: scan west, strips 20 um + padding, 0.6    \-         -303.5       -9.5
+=========================================== ========== ============ =========
+
+Moving the scan pins to the west edge, beside the spine, cleared the band
+over the south arm. Deeper strips let the slices spread, but at 0.45
+density the switch spread too (its credit and pending counters, 20 gates
+deep, gained 10 to 25 um a hop), and strips of 20 or 30 um beside the
+switch pushed its cells apart when legalized (-281.5 ps and -303.5 ps on
+the same counters). With 10 um strips the padding alone (four sites each
+side of every slice cell) moved the hot spots into the spine under the
+notch and over the east PMUs, where repair buffers that the full strips
+left no room for went into the channels.
+
+The flow now uses scan pins on the west edge, global density 0.60, the
+padding, and 30 um strips for the slices east of the switch
+(``u_slice2`` to ``u_slice4`` and ``u_slice7``) with 10 um for the others.
+This mix was not probed on the trial views; its first run is on the
+routed PMU's views (below).

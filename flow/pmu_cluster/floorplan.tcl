@@ -140,12 +140,21 @@ place_port_row [get_ports clk] south $clk_x 0.192 M5
 set stream_ports [get_ports {vec_* tok_*}]
 set stream_span [expr {[llength $stream_ports] / 2 * 0.192}]
 set spine_middle [expr {($south_y + $pmu_height + $north_y) / 2}]
-place_port_row $stream_ports west [expr {$spine_middle - $stream_span / 2}] 0.192 {M4 M6}
+set stream_start [expr {$spine_middle - $stream_span / 2}]
+place_port_row $stream_ports west $stream_start 0.192 {M4 M6}
 
-# AHB-Lite at the south-west corner under the head column, then fclk, the
-# resets and scan east of it.
+# Scan on the west edge just south of the streams, beside the spine, where
+# the PMUs' scan ports and the top's chains are. From the south edge, east
+# of the AHB pins, the chains into the PMUs crossed the south arm, and their
+# repair buffers' wires ran over the blocks, which leave only M7 free.
+set scan_ports [get_ports scan_*]
+set scan_span [expr {([llength $scan_ports] + 1) / 2 * 0.192}]
+place_port_row $scan_ports west [expr {$stream_start - 2.0 - $scan_span}] 0.192 {M4 M6}
+
+# AHB-Lite at the south-west corner under the head column, then fclk and the
+# resets east of it.
 set ahb_end [place_port_row [get_ports ahb_*] south 2.0 0.192 M5]
-place_port_row [get_ports {fclk rst_n frst_n scan_*}] south [expr {$ahb_end + 2.0}] 0.192 M5
+place_port_row [get_ports {fclk rst_n frst_n}] south [expr {$ahb_end + 2.0}] 0.192 M5
 
 foreach port [$block getBTerms] {
     if {![llength [$port getBPins]] || [[lindex [$port getBPins] 0] getPlacementStatus] eq "NONE"} {

@@ -22,13 +22,21 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad
 
 # SPINE SLICES
 # Each spine slice is fenced into a strip along the port edge of its PMU, as
-# wide as the PMU and clear of its 2 um halo on whole rows, deep enough for the
-# slice at a third of the density. The global placer diverges with fences in
-# this outline (GPL-0304), so the legalizer moves the slices in after global
-# placement. Later repair buffers stay free of the fences.
+# wide as the PMU and clear of its 2 um halo on whole rows. A 10 um strip held
+# a slice at a third of the density on average, but the legalizer packed its
+# write half against the PMU's write pins, and global routing overflowed
+# where the buses pass from one slice to the next. Strips of 30 um (with the
+# padding below) took a trial global route from 64,111 to 11,081 overflowing
+# tracks, but beside the switch they pushed its cells apart, and its credit
+# and pending counters lost 280 ps. So the slices east of the switch
+# (u_slice2 to u_slice4 and u_slice7) get 30 um, and the others 10 um. The 50
+# um spine under the notch keeps 18 um above its strips. The global placer
+# diverges with fences in this outline (GPL-0304), so the legalizer moves the
+# slices in after global placement. Later repair buffers stay free of the
+# fences.
 set block [ord::get_db_block]
 set halo 2.0
-set min_depth 10.0
+set min_depths {10.0 10.0 30.0 30.0 30.0 10.0 10.0 30.0}
 for {set k 0} {$k < 8} {incr k} {
     set area 0.0
     set members {}
@@ -43,7 +51,7 @@ for {set k 0} {$k < 8} {incr k} {
     }
     set box [[$block findInst u_pmu$k] getBBox]
     set width [$block dbuToMicrons [$box getDX]]
-    set depth [expr {ceil(max($min_depth, 3 * $area / $width) / 0.27) * 0.27}]
+    set depth [expr {ceil(max([lindex $min_depths $k], 3 * $area / $width) / 0.27) * 0.27}]
     if {[[$block findInst u_pmu$k] getOrient] eq "R0"} {
         set y1 [expr {ceil(([$block dbuToMicrons [$box yMax]] + $halo) / 0.27) * 0.27}]
         set y2 [expr {$y1 + $depth}]
@@ -68,7 +76,13 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 2 [lindex [get_lib_pins */$port] 0]
 }
 
-# Slice cells may come from anywhere along the spine.
+# Slice cells may come from anywhere along the spine. With the slices fenced
+# 10 um deep, each slice's write register and select sat in a 40 by 10 um
+# block beside the PMU's write pins, and global routing overflowed there by
+# up to 40 tracks a 25 um bin. The legalizer gives slice cells four sites on
+# each side, which about doubles their footprint. A lower global density
+# (0.45) spread the switch as well, and its credit counters lost 200 ps.
+set_placement_padding -instances [get_cells u_slice*/*] -left 4 -right 4
 detailed_placement -max_displacement 500
 
 # SCAN CHAINS
