@@ -33,7 +33,13 @@ proc view_clock_tree {path} {
 
 set scenes {ss ff}
 set pmu_view [dict create ss [view_clock_tree $::env(PMU_LIB_SS)] ff [view_clock_tree $::env(PMU_LIB_FF)]]
-set pmu_insertion [dict map {scene figures} $pmu_view { dict get $figures max }]
+# The top registers aim at the middle of the PMU's spread. Aimed at its
+# maximum (trial views), they arrived 495 to 563 ps at SS against 447 to
+# 530 ps for the PMU's sinks: 116 ps flat, over the 100 ps limit, and late
+# for the PMU's outputs into the slices.
+set pmu_insertion [dict map {scene figures} $pmu_view {
+    expr {([dict get $figures min] + [dict get $figures max]) / 2}
+}]
 puts [format "PMU view clock tree: SS %.1f to %.1f ps, FF %.1f to %.1f ps" \
     {*}[dict values [dict get $pmu_view ss]] {*}[dict values [dict get $pmu_view ff]]]
 
