@@ -71,7 +71,8 @@ $(PMU_BUILD)/4_scan.odb: $(PMU_BUILD)/stamps/scan
 # PLACEMENT
 # The layout picture is drawn by KLayout from the DEF.
 PMU_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
 
 $(PMU_BUILD)/stamps/place: pmu-force $(PMU_BUILD)/4_scan.odb
 	$(call pmu_stamp,$(PMU_BUILD)/4_scan.odb flow/pmu/place.tcl $(PMU_COMMON) $(PMU_SDC))
@@ -103,12 +104,13 @@ $(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
 	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_route.log flow/common/route.tcl
 
 # REPAIR ON THE ROUTED BLOCK
-# Timing is repaired once more with extracted parasitics, and only the nets
-# of changed cells are routed again.
+# Timing is repaired once more with extracted parasitics, by swapping cells
+# for their SLVT or RVT twins, so nothing is routed again.
 $(PMU_BUILD)/stamps/eco: pmu-force $(PMU_BUILD)/8_route.odb
-	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/eco.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/9_eco.odb: $(PMU_BUILD)/stamps/eco
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_extract.log flow/common/extract.tcl
 	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_eco.log flow/common/eco.tcl
 
 # EXTRACTION AND HAND-OFF NETLIST
@@ -121,7 +123,8 @@ $(PMU_BUILD)/final.odb: $(PMU_BUILD)/stamps/final
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written beside the DEF. The register file has no layout in the kit.
-PMU_KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+PMU_KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds)
 
 $(PMU_BUILD)/final.gds: $(PMU_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

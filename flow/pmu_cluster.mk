@@ -94,7 +94,8 @@ $(CLUSTER_BUILD)/stamps/place: $(CLUSTER_BUILD)/4_scan.odb cluster-force
 # The layout picture is drawn by KLayout from the DEF.
 CLUSTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PMU_LEF)
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PMU_LEF)
 
 $(CLUSTER_BUILD)/5_place.odb: $(CLUSTER_BUILD)/stamps/place
 	@mkdir -p $(CLUSTER_BUILD)/logs
@@ -135,9 +136,11 @@ $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
 
 $(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_route.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/eco.tcl)
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \
+		$(CLUSTER_ROOT)/flow/common/eco.tcl)
 
 $(CLUSTER_BUILD)/9_eco.odb: $(CLUSTER_BUILD)/stamps/eco
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_extract.log $(CLUSTER_ROOT)/flow/common/extract.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_eco.log $(CLUSTER_ROOT)/flow/common/eco.tcl
 
 $(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_eco.odb cluster-force
@@ -149,7 +152,8 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
 # GDS
 # The PMU's layout is merged in from its own GDS.
 CLUSTER_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_ROOT)/build/pmu/final.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -5,23 +5,24 @@ source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # REPAIR ON THE ROUTED BLOCK
-# The repair swaps cells on failing paths to their SLVT twins, which have
-# the same footprint and pins (only the implant layer differs), so no wire
-# changes and the block needs no new routing. A repair that added or moved
+# The repair swaps cells on failing setup paths to their SLVT twins, and
+# cells on short hold paths to their RVT twins. The twins have the same
+# footprint and pins (only the implant layer differs), so no wire changes
+# and the block needs no new routing. A repair that added or moved
 # cells and rerouted their 2,377 nets crashed the detailed router after 46
 # minutes on the PMU (signal 11 after checkConnectivity errors on nets it
 # had not touched).
 read_db $build/8_route.odb
-set kit_vts {LVT SLVT}
+set kit_vts {LVT SLVT RVT}
 read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
 kit_set_rc
 
 # EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/eco_start.spef
+# From flow/common/extract.tcl, in a session of its own.
 read_spef -corner SS $build/eco_start.spef
 read_spef -corner FF $build/eco_start.spef
 file delete $build/eco_timing.txt
@@ -108,6 +109,52 @@ proc eco_revert_all {mode} {
     }
 }
 eco_revert_all func
+
+# HOLD
+# Cells on paths with less than hold_margin of hold slack go to their RVT
+# twins, which are slower on the same footprint; flops, latches and clock
+# gates stay. On the PMU, sign-off read 3 ps less hold on input paths than
+# the stage did, hence the margin. A swap that breaks setup goes back.
+set hold_margin 8.0
+proc eco_rvt_twin {master} {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        return NULL
+    }
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R} name]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $name]
+}
+set slowed [dict create]
+for {set round 0} {$round < 5} {incr round} {
+    set changes 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        foreach point [get_property $path points] {
+            set inst [eco_instance [get_property $point pin]]
+            if {$inst eq "NULL"} continue
+            set twin [eco_rvt_twin [$inst getMaster]]
+            if {$twin eq "NULL"} continue
+            dict set slowed [$inst getName] [[$inst getMaster] getName]
+            $inst swapMaster $twin
+            incr changes
+        }
+    }
+    set back 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set inst [eco_instance [get_property $point pin]]
+            if {$inst ne "NULL" && [dict exists $slowed [$inst getName]]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $slowed [$inst getName]]]
+                dict unset slowed [$inst getName]
+                incr back
+            }
+        }
+    }
+    puts [format "eco hold round %d: %d cells to RVT, %d back for setup, hold WNS %.1f ps" \
+        $round $changes $back [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {!$changes || $changes == $back} break
+}
+puts "eco: [dict size $slowed] cells on RVT"
 flow_stage_summary $build/eco_timing.txt "after the repair"
 set ::env($mode_variable) shift
 flow_read_sdc $sdc_file

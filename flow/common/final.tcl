@@ -5,11 +5,17 @@ source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $build/9_eco.odb
-# The repair on the routed block may have swapped cells to SLVT.
-set kit_vts {LVT SLVT}
+# The repair on the routed block may have swapped cells to SLVT or RVT.
+set kit_vts {LVT SLVT RVT}
 kit_read_corners $view_libs
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
+
+# HAND-OFF FILES
+# Written before the extraction, which drops the router's patch wires.
+write_db $build/final.odb
+write_verilog $build/final.v
+write_def $build/final.def
 
 # EXTRACTION
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -27,7 +33,3 @@ flow_read_sdc $sdc_file
 file delete $build/final_timing_shift.txt
 flow_stage_summary $build/final_timing_shift.txt "routed, extracted, shift (read after func in one session)"
 
-# HAND-OFF FILES
-write_db $build/final.odb
-write_verilog $build/final.v
-write_def $build/final.def

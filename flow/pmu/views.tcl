@@ -20,8 +20,8 @@ switch -- $source {
 set out [expr {$source eq "final" ? "build/pmu" : "build/pmu/$source"}]
 file mkdir $out
 read_db $database
-# The repair on the routed block may have swapped cells to SLVT.
-set kit_vts {LVT SLVT}
+# The repair on the routed block may have swapped cells to SLVT or RVT.
+set kit_vts {LVT SLVT RVT}
 kit_read_libs $corner
 
 # The views are written without drivers, because write_timing_model would add
