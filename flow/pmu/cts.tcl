@@ -5,6 +5,8 @@ set_thread_count $::env(FLOW_THREADS)
 
 read_db build/pmu/5_place.odb
 kit_read_corners
+# The scan enable stays free until the split gates' pins join its tree.
+set ::env(PMU_SDC_SCAN_FREE) 1
 flow_read_sdc constraints/pmu.sdc
 kit_set_rc
 kit_set_dont_use
@@ -14,9 +16,24 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Gates of up to 256 registers were given trees of their own, two to four
 # stages deep, which the tree builder matched with chains of delay buffers
 # (371 ps of insertion, 105 ps of skew). Split into gates of at most 16
-# registers, each gate is a leaf of the main tree.
-lassign [flow_split_clock_gates 16 ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L] gates copies
+# registers, each gate is a leaf of the main tree. An ICGx4 driving 16
+# registers gave 102 ps of clock slew at TT on the routed block, against the
+# limit of 60 ps (166 of 4,640 clock pins over), so each gate now drives at
+# most 12 and is an ICGx8DC.
+lassign [flow_split_clock_gates 12 ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L] gates copies
 puts "clock gates: $gates, copies added: $copies"
+global_connect
+detailed_placement
+
+# SCAN ENABLE
+# The copies add their test-enable pins to the scan enable after placement
+# built its tree. Left so, 347 of those pins were over the kit's 320 ps slew
+# limit at sign-off (up to 808 ps, routed), so the tree is repaired again,
+# with the enable free, before the clock tree.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+unset ::env(PMU_SDC_SCAN_FREE)
 global_connect
 detailed_placement
 
