@@ -344,8 +344,14 @@ module cl_switch (
 
             // The drain count has no spare cycle, so a vector reaching the
             // FIFO of an idle stream shows a stage added without a count.
+            // The checks start after the first reset: before it, rst_n (a
+            // register upstream) and the state are arbitrary.
+            reg checks_on = 1'b0;
+
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (!rst_n)
+                    checks_on <= 1'b1;
+                if (rst_n & checks_on) begin
                     assert (!(push & idle[k + 2]));
                     assert (!(push & ~pop & (count == FIFO_DEPTH)));
                 end
