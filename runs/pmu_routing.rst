@@ -77,7 +77,21 @@ stopped, and the router now ends after 30 iterations. The rerun (14 threads,
 Iterations 0 to 2 took 7 to 10 minutes each (20,815, 7,914 and 7,880
 violations), and from the 15th on about a minute each. The run read the
 global-route database from before the tree's non-default rule was taken
-off the clock nets.
+off the clock nets, so it was routed again from the stage's own global
+route (8 threads, 110 minutes, commit e25c167):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16.
+   Viol/Layer          M1     M3
+   Metal Spacing       12      2
+   Short                0      2
+   [INFO ANT-0002] Found 0 net violations.
+
+All 16 lie in one 2.3 by 3.7 um spot (x 47.5 to 49.8 um, y 51.9 to
+55.6 um), in the logic channel between two register files, beside the
+M2-to-M5 via stack of the supply strap at x 48.9 um. The five of the
+first run lay in the same spot. They stand open.
 
 Read with extracted parasitics (OpenRCX, the platform's rules), the routed
 block has setup WNS -59.0 ps (TNS -571.5 ps) at SS and hold WNS +0.1 ps.
@@ -85,3 +99,39 @@ The worst paths end in the read crossbar's output words, where an AO21x1
 drives 39 fF at a 512 ps slew and the capturing flop is clocked 59 ps
 before the launching one, and in the register files' write data. The
 repair on the routed block starts from here.
+
+Repair on the routed block
+--------------------------
+
+The first repair stage resized cells, added 302 slew buffers and 127 hold
+buffers, legalized, took the wires off the 2,377 nets whose cells had
+changed or moved, and routed them again. The detailed router printed
+4,819 ``checkConnectivity`` errors on nets it had not been given (among
+them ``scan_in[4]``) and stopped on signal 11 after 46 minutes (first run,
+4 threads).
+
+The stage now swaps every LVT cell on a failing setup path to its SLVT
+twin and times again, until no path fails. The twins have the same size
+and pins (the LEFs differ only in the implant layer), so no wire changes
+and nothing is routed again. Clock gates are left alone. A swapped cell
+on a path that then fails hold, in either mode, goes back to LVT. On the
+second routing:
+
+=================================== ========== ========== ========= ========
+routed PMU, extracted                WNS ps     TNS ps     hold ps   SLVT
+=================================== ========== ========== ========= ========
+before the repair                    -70.1      -444.4     +2.1      0
+after one round of swaps             +6.9       0          +2.1      229
+=================================== ========== ========== ========= ========
+
+No cell went back for hold. The final stage read the same figures from its
+own extraction (``routed, extracted: setup WNS 6.9 ps, TNS 0.0 ps, hold WNS
+2.1 ps``). Clock arrival at SS, from the clock pin, is 168.9 ps at the
+earliest register and 255.2 ps at the latest register file clock pin
+(86.3 ps apart); at FF 99.8 to 153.5 ps.
+
+In one session, a mode read after another gave other slacks than a fresh
+session: shift setup -954 ps against +9,053 ps, and func hold -1.8 ps
+against +0.1 ps after a second read of func. The stage therefore judges
+func in the state it started in, and its shift figures serve only the
+hold check.

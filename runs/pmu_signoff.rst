@@ -1,0 +1,66 @@
+PMU sign-off
+============
+
+First whole run
+---------------
+
+``signoff run signoff/pmu.toml -j 4 --record`` on the routed PMU of commit
+6f198d5 (routing of e25c167, repair by SLVT swaps, extraction in the same
+session as the repair). It ended ``SIGNOFF FAIL``: 19 checks passed (lock,
+placement, size, grid, design, crossings, equiv, macros, parasitics,
+corners, exceptions, constrained, sdc, power, bench, coverage, ir, rtl,
+mutants) and 8 failed:
+
+=========== ======================================================== ==========================================
+check       what failed                                              cause and change
+=========== ======================================================== ==========================================
+structure   7 unread inputs: ``cfg_wdata`` bits 31:28 and 15:13      no register field there; listed under
+                                                                     ``[[allow]]`` (0d47f57)
+routing     Min_Area on M2 (12,741), M3, M4; corner spacing on M1    the final stage's extraction dropped the
+            to M6                                                    router's patch wires before the database
+                                                                     was written (241a5db)
+drc         M2 and M3 corner spacing, V1 enclosure; 3 wires of the   as above; the three missing wires are not
+            database missing from the GDS                            yet explained
+lvs         2 shorts (``VDD`` to ``_16461_``, ``_16122_`` to         the router's 16 violations in one spot
+            ``net10826``), the same 3 missing wires                  (pmu_routing.rst)
+slack       hold at FF -2.9 ps, ``wr_data[238]`` to                  hold repair on the routed block by RVT
+            ``wr_data_q[238]``, 4 of 11,925 endpoints                swaps (241a5db)
+clocks      clock slew at TT 102.4 ps against 60 ps, 166 of 4,640    ICGx4 gates of up to 16 registers;
+            clock pins                                               12 on ICGx8DC in the flow now (0dd1b4a)
+electrical  slew at SS: 369 pins over 320 ps, 347 of them clock      split gates joined the scan enable after
+            gates' test enables (up to 808 ps)                       its tree was built; repaired in the clock
+                                                                     tree stage now (0dd1b4a)
+gatesim     every run from random start 2, on both netlists:         the assertion read an upstream reset
+            read FIFO assertion in ``cl_switch`` at the first edge   register before any reset; the RTL bench
+                                                                     fails the same way (b2b38c9)
+=========== ======================================================== ==========================================
+
+Figures of the run (runs/signoff.csv): setup slack +6.9 ps, hold slack
+-2.9 ps, 24,456 timed endpoints, power 37.3 mW, wire length 384,300 um,
+cell area 4,988 um2 on a core of 17,056 um2. IR drop passed; the static
+analysis fed VDD and VSS over their 75 pin shapes each on M6. The drc
+deck ran on 40 of the die's 196 windows.
+
+The changes to the clock tree stage need the PMU routed again; the run
+below is on the same routing.
+
+Second whole run
+----------------
+
+The same command on the same routing, after commits 0d47f57, 241a5db and
+b2b38c9 (patch wires kept, hold swaps, the assertion's reset guard):
+``SIGNOFF FAIL``, 23 checks passed and 4 failed.
+
+=========== ===================================================================
+check       what is left
+=========== ===================================================================
+routing     the router's 16 violations (12 M1 and 2 M3 spacing, 2 M3 shorts)
+lvs         the 2 shorts among them
+clocks      clock slew at TT 102.4 ps against 60 ps (166 of 4,640 pins)
+electrical  369 pins over the 320 ps slew limit at SS (scan-enable pins)
+=========== ===================================================================
+
+structure, drc (40 of 196 windows), slack (setup +6.9 ps, hold +3.0 ps),
+gatesim (22 of 22) and mutants now pass. 60 cells went to RVT for hold
+and 229 to SLVT for setup. The clock and slew misses need the changed
+clock tree stage (0dd1b4a), and so a new routing.
