@@ -27,8 +27,15 @@ pmu, 30 iterations     2551c68 routed       -59.0      -572         +0.1     0  
 cluster, trial views   c22bef5 placement    -5.4       -5.5         -9.5     \-       \-    L 65.1%
 cluster, trunk         c22bef5 clock tree   -3.9       -5.6         -29.6    \-       \-    11,732 hold buffers, 7.66%
 cluster, trunk         c22bef5 global route \-         \-           \-       43,984   \-    five iterations, stopped
+pmu, route from grt    e25c167 routed       -70.1      -444         +2.1     0        16    110 min at 8 threads
+pmu, SLVT swaps        6f198d5 repaired     +6.9       0            +2.1     0        16    229 cells on SLVT
+pmu, RVT hold swaps    241a5db repaired     +6.9       0            +3.0     0        16    sign-off figures, 60 on RVT
+cluster, F, final view 5c57145 placement    -8.7       -25.7        -9.6     \-       \-    L 65.1%
+cluster, F, final view 5c57145 clock tree   -40.7      -165.1       -53.8    \-       \-    11,138 hold buffers, 7.31%
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
-Records: pmu_first_synthesis.rst, pmu_placement.rst, top_placement.rst,
-pmu_clock_tree.rst, pmu_routing.rst, top_clock_tree.rst, top_global_route.rst.
+The probes of the top's placement variants A to E are in
+top_global_route.rst. Records: pmu_first_synthesis.rst, pmu_placement.rst,
+top_placement.rst, pmu_clock_tree.rst, pmu_routing.rst, pmu_signoff.rst,
+top_clock_tree.rst, top_global_route.rst.

@@ -62,3 +62,35 @@ PMUs. Hold repair stopped at its buffer budget.
 Open: the register spread at the top, hold, and the view insertion used
 as the target (the maximum; the mean of minimum and maximum may serve
 better). None of these figures is from a routed or extracted layout.
+
+On the routed PMU's views
+-------------------------
+
+The top was built again from synthesis on the routed PMU's views (commit
+5c57145: scan pins on the west edge, slice padding and strips, the top
+registers aimed at the middle of the view's insertion). The views were
+rewritten while the top was placed (the repair on the routed PMU gained
+its hold swaps and kept its patch wires); placement read the earlier
+ones, the clock tree and later stages the new ones, whose clock figures
+are below. Placement ended at setup WNS -8.7 ps (TNS -25.7 ps).
+
+=========================================== ================ ================
+figure (placement estimates)                 SS               FF
+=========================================== ================ ================
+``clk`` pin to PMU clock pins                297.4 to 306.2   200.1 to 204.3
+PMU view insertion                           144.1 to 206.0   90.2 to 130.2
+``clk`` pin to top registers                 445.8 to 554.4   293.5 to 361.9
+mean of the top registers                    510.7            332.3
+flat, any register                           441.5 to 554.4   290.3 to 361.9
+=========================================== ================ ================
+
+The PMU pins are 6.2 ps over their 300 ps budget at SS, and the top
+registers spread over 108.7 ps (flat 112.9 ps), against 67.5 ps on the
+trial views: the slices now spread over strips up to 30 um deep, and the
+tap alignment stopped with a worst tap 60.3 ps off its target at one of
+the two corners. After repair the stage read setup WNS -40.7 ps (TNS
+-165.1 ps, the switch's read counters and its entry gates' enables) and
+hold WNS -53.8 ps at SS and -44.7 ps at FF, on scan inputs of the switch's
+FIFO entries, with 11,138 hold buffers (7.31% of cell area).
+
+Open: the trunk's length to the PMU pins, the register spread, and hold.

@@ -9,53 +9,63 @@ two 256-bit read streams between the partitions, routes done and release
 tokens, and gives an AHB-Lite host access to configuration and status. The
 partition is hardened once and placed eight times on an L-shaped outline.
 
-![Placed PMU](runs/pmu_place.png)
+![Routed PMU](runs/pmu_final.png)
 
-*The placed partition: 16 macros in two rows against the south edge, logic
-between them and the port edge on the north side (runs/pmu_placement.rst).
-The placed cluster on its L outline is in runs/pmu_cluster_place.png.*
+*The routed partition (130.5 x 132.0 um): 16 register files in pairs along
+the south edge, logic between them and the port edge on the north side
+(runs/pmu_routing.rst). The placed cluster on its L outline is in
+runs/pmu_cluster_place.png.*
 
 ## Status
 
-Both levels are synthesized at full size, placed on their floorplans and
-given clock trees. The PMU is routed with five DRC violations left on M3
-and no antenna violation; its repair on the routed block is running. The
-top's global route does not converge (runs/top_global_route.rst). The whole sign-off has not run at either
-level, so **nothing is signed off**. Figures come from commit 2551c68
-and the runs that runs/runs.rst lists.
+**Nothing is signed off.** The PMU is routed, repaired on the routed
+block, extracted and streamed to GDS, and its whole sign-off ran twice:
+the second run (`signoff run signoff/pmu.toml`, routing of commit e25c167
+with the repair of 241a5db and the RTL of b2b38c9) passed 23 checks and
+failed 4: routing and lvs (16 router violations in one spot, two of them
+shorts), clocks (clock slew at TT) and electrical (slew on the scan
+enable's pins). The flow's clock-tree stage has the fixes for the last two
+since 0dd1b4a; the PMU has not been routed with them yet. The top is
+placed and given its clock tree on the routed PMU's views; its global
+route was running at the time of this commit and has not converged, so
+the top has no detailed route, no GDS and no sign-off run. PMU figures
+come from the runs named above, top figures from commit 5c57145, and
+runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
-| read and write rate per PMU, 32 GB/s each way | 32.00 GB/s (lowest PMU, `FIGURE min_gbps`) | bench, workload run |
+| read and write rate per PMU, 32 GB/s each way | 32.00 GB/s (lowest PMU, `FIGURE min_gbps`) | bench, workload run; sign-off figure bench_min_gbps |
 | read latency at most 8 cycles | 5 cycles, 6 for PMUs 2 to 4 (register count, read-pipeline model) | doc/specification.rst |
-| 28,000 cells per partition (planned) | 27,892 after synthesis, 38,019 instances after global-route repair | runs/pmu_first_synthesis.rst, runs/pmu_routing.rst |
-| 16,000 cells at the top (planned) | 42,975 after synthesis, PMUs as black boxes (the two read FIFOs hold 6,144 flops) | runs/pmu_first_synthesis.rst |
-| 53% utilization in the partition | 51.4% placed, 56.1% after global-route repair (130.5 x 132.0 um) | runs/pmu_routing.rst |
-| setup at SS with OCV, 1.0 GHz, partition | +5.9 ps after the clock tree; -39.5 ps at global route; -59.0 ps routed and extracted (TNS -572 ps) | runs/pmu_clock_tree.rst, runs/pmu_routing.rst |
-| hold at SS and FF, partition | +6.5 ps after the clock tree; -2.6 ps at global route; +0.1 ps routed and extracted | runs/pmu_routing.rst |
-| DRC-clean routing | PMU: 5 violations on M3 after 30 router iterations, no antenna violation | runs/pmu_routing.rst |
-| setup at SS with OCV, 1.0 GHz, top | -5.4 ps placed; -3.9 ps after the clock tree (trial PMU views) | runs/top_clock_tree.rst |
-| hold at SS and FF, top | -28.8 ps and -29.6 ps after the clock tree (open) | runs/top_clock_tree.rst |
-| PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 223 to 266 ps at SS from the driving cell's input, 44 ps spread (placement estimates) | runs/pmu_clock_tree.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 285 to 293 ps to the PMU pins, top registers 495 to 563 ps at SS (placement estimates) | runs/top_clock_tree.rst |
-| flat skew at most 100 ps | not measured on a routed layout (115.6 ps at SS with the PMU view's own spread, placement estimates) | runs/top_clock_tree.rst |
-| hold buffers under 10% of cell area | PMU 4.3% at global route; top 7.66% after the clock tree | runs/pmu_routing.rst, runs/top_clock_tree.rst |
+| 28,000 cells per partition (planned) | 27,892 after synthesis, 35,023 routed (fill, decap and taps aside) | runs/pmu_first_synthesis.rst, runs/pmu_routing.rst |
+| 16,000 cells at the top (planned) | 42,934 after synthesis, PMUs as black boxes (the two read FIFOs hold 6,144 flops) | runs/pmu_first_synthesis.rst |
+| 53% utilization in the partition | 51.4% placed, 56.1% routed (130.5 x 132.0 um) | runs/pmu_routing.rst |
+| setup at SS with OCV, 1.0 GHz, partition | +6.9 ps routed and extracted, after 229 cells went to SLVT (-70.1 ps before) | sign-off slack, runs/pmu_signoff.rst |
+| hold at SS and FF, partition | +3.0 ps (sign-off, all corners and modes) | runs/pmu_signoff.rst |
+| DRC-clean routing, LVS | PMU: 16 router violations in one 2.3 x 3.7 um spot, 2 of them shorts (open); drc passed on 40 of 196 windows | runs/pmu_routing.rst, runs/pmu_signoff.rst |
+| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: 102.4 ps at 166 clock pins; 369 pins over 320 ps, on the scan enable (open) | runs/pmu_signoff.rst |
+| IR drop 3% (PMU share 1%) | PMU: passed (static, supplies on the 75 M6 pin shapes each) | sign-off ir |
+| equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage top 99.38%/99.42%, PMU 100%/100%) | runs/pmu_signoff.rst |
+| setup at SS with OCV, 1.0 GHz, top | -8.7 ps placed; -40.7 ps after the clock tree | runs/top_clock_tree.rst |
+| hold at SS and FF, top | -53.8 ps and -44.7 ps after the clock tree, 11,138 hold buffers (7.31%) (open) | runs/top_clock_tree.rst |
+| PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 168.9 to 255.2 ps at SS routed (86.3 ps, open) | runs/pmu_routing.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 297.4 to 306.2 ps to the PMU pins, top registers 445.8 to 554.4 ps at SS (placement estimates, open) | runs/top_clock_tree.rst |
+| flat skew at most 100 ps | 112.9 ps at SS with the PMU view's own spread (placement estimates, open) | runs/top_clock_tree.rst |
+| hold buffers under 10% of cell area | PMU 4.3% routed; top 7.31% after the clock tree | runs/pmu_routing.rst, runs/top_clock_tree.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
-| SLVT at most 32% of cells | 0% (LVT only) | scripts/utilization.tcl on the placed levels |
-| coverage 90% of lines and branches | top 99.38% and 99.42%, PMU 100% and 100% | `signoff run --only coverage` |
-| IR drop 3%, DRC, LVS, equivalence, gate simulation | not run: no finished layout yet | |
+| SLVT at most 32% of cells | PMU 229 of 35,023 cells (0.65%), and 60 on RVT | runs/pmu_routing.rst |
 
-Open: the PMU's five routing violations, its setup after routing and the
-repair on the routed block, its GDS and views, the top's routing
-congestion, the top's hold, every sign-off check that needs
-a layout, flat timing on routed netlists, and RTL freeze. Closed at this
-stage: the bench and its rate, coverage, the mutant bars, the floorplan
-and scan targets, and `signoff run --early` at both levels. The project's
-own checks (flat timing, utilization, scan shift, four-state reset) exist
-and each fails on its bad input (`make checks-selftest`); on placed data
-the scan shift passes through all 88 chains and no control output is
-unknown after reset.
+Open: the PMU's 16 routing violations, its clock slew and scan-enable
+slew (fixed in the flow, not yet routed), the top's global route, its
+hold and clock spread, its detailed route, GDS and whole sign-off, flat
+timing and scan shift on routed netlists, and RTL freeze. Closed: the
+bench and its rate, coverage, the mutant bars, the floorplan and scan
+targets, `signoff run --early` at both levels, and at the PMU the
+sign-off checks other than the four named. The project's own checks
+(flat timing, utilization, scan shift, four-state reset) exist and each
+fails on its bad input (`make checks-selftest`); on placed data the scan
+shift passes through all 88 chains and no control output is unknown
+after reset.
 
 ## Layout of the repository
 
