@@ -34,8 +34,8 @@ Probes
 Each probe below is a global route of a placed database (trial PMU
 views), adjustment 0.10, three overflow iterations with
 ``-allow_congestion``, its congestion report binned in 25 um squares
-(probe script not in the repository; the stage itself routes with 50
-iterations). Overflow counts tracks summed over gcells.
+(scripts/grt_probe.tcl and scripts/congestion_bins.py; the stage itself
+routes with 50 iterations). Overflow counts tracks summed over gcells.
 
 The trial placement gave 64,111. Half of it (16,000) lay in gcells with no
 capacity in the routing direction, that is over the PMUs, which leave only
@@ -74,3 +74,28 @@ padding, and 30 um strips for the slices east of the switch
 (``u_slice2`` to ``u_slice4`` and ``u_slice7``) with 10 um for the others.
 This mix was not probed on the trial views; its first run is on the
 routed PMU's views (below).
+
+On the routed PMU's views
+-------------------------
+
+The same probe, with ten overflow iterations (20.5 minutes), on the clock
+tree database of commit 5c57145 (runs/top_clock_tree.rst):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2903101        930896           32.07%             7 /  0 / 1830
+   M3             3608784        818565           22.68%             3 /  7 / 85
+   M4             2758405       1043468           37.83%             6 /  0 / 748
+   M5             2584047        511294           19.79%             1 /  6 / 44
+   M6             2183132        664034           30.42%             5 /  0 / 595
+   M7             1939873        155429            8.01%             0 /  3 / 15
+   Total         15977342       4123686           25.81%            22 / 16 / 3317
+
+Against 43,984 after five iterations on the trial placement. 3,118 of the
+3,317 are horizontal, and 182 lie over the PMUs. Two spots hold most of
+it: x 600 to 625 um, y 125 to 175 um (2,120: the channel between
+``u_pmu3`` and ``u_pmu4`` and the first write pins of ``u_pmu4``, where
+both read chains leave ``u_slice4`` and the write buses end) and x 475 to
+500 um, y 125 to 175 um (530: the channel between ``u_pmu2`` and
+``u_pmu3``). The north arm has none.

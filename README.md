@@ -26,9 +26,11 @@ failed 4: routing and lvs (16 router violations in one spot, two of them
 shorts), clocks (clock slew at TT) and electrical (slew on the scan
 enable's pins). The flow's clock-tree stage has the fixes for the last two
 since 0dd1b4a; the PMU has not been routed with them yet. The top is
-placed and given its clock tree on the routed PMU's views; its global
-route was running at the time of this commit and has not converged, so
-the top has no detailed route, no GDS and no sign-off run. PMU figures
+placed and given its clock tree on the routed PMU's views; a probe global
+route of ten overflow iterations leaves 3,317 overflowing tracks (43,984
+after five on the earlier floorplan), at two slice junctions under the
+notch. The top has no finished global route, no detailed route, no GDS
+and no sign-off run. PMU figures
 come from the runs named above, top figures from commit 5c57145, and
 runs/runs.rst lists the runs.
 
@@ -49,6 +51,7 @@ runs/runs.rst lists the runs.
 | hold at SS and FF, top | -53.8 ps and -44.7 ps after the clock tree, 11,138 hold buffers (7.31%) (open) | runs/top_clock_tree.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 168.9 to 255.2 ps at SS routed (86.3 ps, open) | runs/pmu_routing.rst |
 | top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 297.4 to 306.2 ps to the PMU pins, top registers 445.8 to 554.4 ps at SS (placement estimates, open) | runs/top_clock_tree.rst |
+| top global route without overflow | 3,317 overflowing tracks after ten iterations (probe, open) | runs/top_global_route.rst |
 | flat skew at most 100 ps | 112.9 ps at SS with the PMU view's own spread (placement estimates, open) | runs/top_clock_tree.rst |
 | hold buffers under 10% of cell area | PMU 4.3% routed; top 7.31% after the clock tree | runs/pmu_routing.rst, runs/top_clock_tree.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
@@ -77,7 +80,7 @@ after reset.
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | synthesis settings and the Tcl stages of each level |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| scripts/ | the floorplan and scan target check, flat timing, utilization, scan shift and four-state checks |
+| scripts/ | the floorplan and scan target check, flat timing, utilization, scan shift and four-state checks, and the global-route probe |
 | tests/ | bad inputs that each check must fail on, and the benches of the scan and four-state checks |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
