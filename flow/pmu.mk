@@ -103,11 +103,19 @@ $(PMU_BUILD)/stamps/route: pmu-force $(PMU_BUILD)/7_grt.odb
 $(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
 	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_route.log flow/common/route.tcl
 
+# ROUTING VIOLATIONS
+# The nets in the router's last violations are routed again.
+$(PMU_BUILD)/stamps/fix: pmu-force $(PMU_BUILD)/8_route.odb
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb $(PMU_BUILD)/route_drc.rpt flow/common/route_fix.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+
+$(PMU_BUILD)/8_fix.odb: $(PMU_BUILD)/stamps/fix
+	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_fix.log flow/common/route_fix.tcl
+
 # REPAIR ON THE ROUTED BLOCK
 # Timing is repaired once more with extracted parasitics, by swapping cells
 # for their SLVT or RVT twins, so nothing is routed again.
-$(PMU_BUILD)/stamps/eco: pmu-force $(PMU_BUILD)/8_route.odb
-	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+$(PMU_BUILD)/stamps/eco: pmu-force $(PMU_BUILD)/8_fix.odb
+	$(call pmu_stamp,$(PMU_BUILD)/8_fix.odb flow/common/extract.tcl flow/common/eco.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/9_eco.odb: $(PMU_BUILD)/stamps/eco
 	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_extract.log flow/common/extract.tcl
@@ -168,7 +176,7 @@ $(PMU_BUILD)/trial/pmu_ss.lib: $(PMU_BUILD)/stamps/trial_views
 	PMU_VIEW_SOURCE=trial PMU_VIEW_CORNER=TT $(PMU_OPENROAD) -log $(PMU_BUILD)/logs/trial_views_tt.log flow/pmu/views.tcl
 
 # TARGETS
-.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-eco pmu-final pmu-gds pmu-views pmu-early-views pmu-trial-views
+.PHONY: pmu-synth pmu-floorplan pmu-pdn pmu-scan pmu-place pmu-cts pmu-grt pmu-route pmu-fix pmu-eco pmu-final pmu-gds pmu-views pmu-early-views pmu-trial-views
 pmu-synth: $(PMU_BUILD)/synth.v
 pmu-floorplan: $(PMU_BUILD)/2_floorplan.odb
 pmu-pdn: $(PMU_BUILD)/3_pdn.odb
@@ -177,6 +185,7 @@ pmu-place: $(PMU_BUILD)/5_place.odb
 pmu-cts: $(PMU_BUILD)/6_cts.odb
 pmu-grt: $(PMU_BUILD)/7_grt.odb
 pmu-route: $(PMU_BUILD)/8_route.odb
+pmu-fix: $(PMU_BUILD)/8_fix.odb
 pmu-eco: $(PMU_BUILD)/9_eco.odb
 pmu-final: $(PMU_BUILD)/final.odb
 pmu-gds: $(PMU_BUILD)/final.gds

@@ -135,7 +135,14 @@ $(CLUSTER_BUILD)/stamps/route: $(CLUSTER_BUILD)/7_grt.odb cluster-force
 $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
 
-$(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_route.odb cluster-force
+$(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/route_drc.rpt $(CLUSTER_BACK) \
+		$(CLUSTER_ROOT)/flow/common/route_fix.tcl)
+
+$(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_fix.log $(CLUSTER_ROOT)/flow/common/route_fix.tcl
+
+$(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_fix.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \
 		$(CLUSTER_ROOT)/flow/common/eco.tcl)
 
@@ -166,9 +173,10 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_ROOT)/build/pmu
 	klayout -zz -r $(CLUSTER_ROOT)/flow/common/layout_image.py -rd layout=$(CLUSTER_BUILD)/final.def \
 		-rd image=$(CLUSTER_BUILD)/final.png -rd lefs="$(CLUSTER_LEFS)"
 
-.PHONY: top-grt top-route top-eco top-final top-gds
+.PHONY: top-grt top-route top-fix top-eco top-final top-gds
 top-grt: $(CLUSTER_BUILD)/7_grt.odb
 top-route: $(CLUSTER_BUILD)/8_route.odb
+top-fix: $(CLUSTER_BUILD)/8_fix.odb
 top-eco: $(CLUSTER_BUILD)/9_eco.odb
 top-final: $(CLUSTER_BUILD)/final.odb
 top-gds: $(CLUSTER_BUILD)/final.gds

@@ -91,7 +91,15 @@ route (8 threads, 110 minutes, commit e25c167):
 All 16 lie in one 2.3 by 3.7 um spot (x 47.5 to 49.8 um, y 51.9 to
 55.6 um), in the logic channel between two register files, beside the
 M2-to-M5 via stack of the supply strap at x 48.9 um. The five of the
-first run lay in the same spot. They stand open.
+first run lay in the same spot. They stand open on the routed block that
+was signed off.
+
+A trial on a copy of that routing (not in the flow yet when the block was
+signed off) took the wires off the 24 signal nets named in the 16
+violations, gave them new guides by incremental global route and ran the
+detailed router again with the rest in place: 687 violations in the first
+iteration, 0 after the 19th (57 minutes at 4 threads). The flow's stage
+``flow/common/route_fix.tcl`` does the same after the detailed route.
 
 Read with extracted parasitics (OpenRCX, the platform's rules), the routed
 block has setup WNS -59.0 ps (TNS -571.5 ps) at SS and hold WNS +0.1 ps.

@@ -8,11 +8,12 @@ set_thread_count $::env(FLOW_THREADS)
 # The repair swaps cells on failing setup paths to their SLVT twins, and
 # cells on short hold paths to their RVT twins. The twins have the same
 # footprint and pins (only the implant layer differs), so no wire changes
-# and the block needs no new routing. A repair that added or moved
+# and the block needs no new routing. It reads the routed block after the
+# reroute of the router's last violations. A repair that added or moved
 # cells and rerouted their 2,377 nets crashed the detailed router after 46
 # minutes on the PMU (signal 11 after checkConnectivity errors on nets it
 # had not touched).
-read_db $build/8_route.odb
+read_db $build/8_fix.odb
 set kit_vts {LVT SLVT RVT}
 read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -49,10 +50,11 @@ proc eco_instance {pin} {
     return [[ord::get_db_block] findInst [get_full_name $inst]]
 }
 
-# Instances on the worst setup paths of both modes, one path an endpoint.
-proc eco_setup_instances {count} {
+# Instances on the worst paths of one kind (max or min) with less than
+# slack_max of slack, one path an endpoint.
+proc eco_path_instances {delay slack_max count} {
     set insts [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max] {
         foreach point [get_property $path points] {
             set inst [eco_instance [get_property $point pin]]
             if {$inst ne "NULL"} {
@@ -63,11 +65,26 @@ proc eco_setup_instances {count} {
     return [dict values $insts]
 }
 
+# Swapped cells on failing paths of one kind go back to the masters kept in
+# the named table; returns how many went back.
+proc eco_take_back {table_name delay} {
+    upvar #0 $table_name table
+    set back 0
+    foreach inst [eco_path_instances $delay 0.0 2000] {
+        if {[dict exists $table [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $table [$inst getName]]]
+            dict unset table [$inst getName]
+            incr back
+        }
+    }
+    return $back
+}
+
 # Each round swaps every LVT cell on the failing paths, then times again.
 set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
     set changes 0
-    foreach inst [eco_setup_instances 2000] {
+    foreach inst [eco_path_instances max 0.0 2000] {
         set twin [eco_twin [$inst getMaster]]
         if {$twin eq "NULL"} continue
         dict set swapped [$inst getName] [[$inst getMaster] getName]
@@ -78,32 +95,15 @@ for {set round 0} {$round < 10} {incr round} {
     if {!$changes} break
 }
 
-# A swap that broke hold, in either mode, is taken back on the failing hold
-# paths.
-proc eco_revert_hold {} {
-    global swapped
-    set reverted 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set inst [eco_instance [get_property $point pin]]
-            if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
-                $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
-                dict unset swapped [$inst getName]
-                incr reverted
-            }
-        }
-    }
-    return $reverted
-}
-
 # The functional mode is judged in the state the stage started in. A mode
 # read after another in one session gave other slacks than a fresh session
 # (on the PMU: shift setup -954 ps against +9,053 ps, and func hold -1.8 ps
 # against +0.1 ps after a second read of func), so func is read only once,
 # and the shift figures below serve the hold check only.
+# A swap that broke hold, in either mode, is taken back.
 proc eco_revert_all {mode} {
     for {set round 0} {$round < 5} {incr round} {
-        set reverted [eco_revert_hold]
+        set reverted [eco_take_back swapped min]
         puts "eco: $reverted cells back to LVT for hold in $mode"
         if {!$reverted} break
     }
@@ -128,28 +128,14 @@ proc eco_rvt_twin {master} {
 set slowed [dict create]
 for {set round 0} {$round < 5} {incr round} {
     set changes 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
-        foreach point [get_property $path points] {
-            set inst [eco_instance [get_property $point pin]]
-            if {$inst eq "NULL"} continue
-            set twin [eco_rvt_twin [$inst getMaster]]
-            if {$twin eq "NULL"} continue
-            dict set slowed [$inst getName] [[$inst getMaster] getName]
-            $inst swapMaster $twin
-            incr changes
-        }
+    foreach inst [eco_path_instances min $hold_margin 5000] {
+        set twin [eco_rvt_twin [$inst getMaster]]
+        if {$twin eq "NULL"} continue
+        dict set slowed [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr changes
     }
-    set back 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-        foreach point [get_property $path points] {
-            set inst [eco_instance [get_property $point pin]]
-            if {$inst ne "NULL" && [dict exists $slowed [$inst getName]]} {
-                $inst swapMaster [[ord::get_db] findMaster [dict get $slowed [$inst getName]]]
-                dict unset slowed [$inst getName]
-                incr back
-            }
-        }
-    }
+    set back [eco_take_back slowed max]
     puts [format "eco hold round %d: %d cells to RVT, %d back for setup, hold WNS %.1f ps" \
         $round $changes $back [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {!$changes || $changes == $back} break

@@ -97,7 +97,7 @@ packages.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
-| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree, global route, detailed route, repair on the routed block, extraction) |
+| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree, global route, detailed route, reroute of the router's last violations, repair on the routed block, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and the project's own checks |
 | `make checks`, `make checks-selftest` | the project's own checks on the routed levels, and each on its bad input |
