@@ -25,14 +25,15 @@ with the repair of 241a5db and the RTL of b2b38c9) passed 23 checks and
 failed 4: routing and lvs (16 router violations in one spot, two of them
 shorts), clocks (clock slew at TT) and electrical (slew on the scan
 enable's pins). The flow's clock-tree stage has the fixes for the last two
-since 0dd1b4a; the PMU has not been routed with them yet. The top is
+since 0dd1b4a, and a stage that routes the nets of the router's last
+violations again since d8ebaa2 (on a copy of the signed-off routing it
+cleared all 16); the PMU has not been through them yet. The top is
 placed and given its clock tree on the routed PMU's views; a probe global
 route of ten overflow iterations leaves 3,317 overflowing tracks (43,984
 after five on the earlier floorplan), at two slice junctions under the
 notch. The top has no finished global route, no detailed route, no GDS
-and no sign-off run. PMU figures
-come from the runs named above, top figures from commit 5c57145, and
-runs/runs.rst lists the runs.
+and no sign-off run. PMU figures come from the runs named above, top
+figures from commit 5c57145, and runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -59,7 +60,8 @@ runs/runs.rst lists the runs.
 | SLVT at most 32% of cells | PMU 229 of 35,023 cells (0.65%), and 60 on RVT | runs/pmu_routing.rst |
 
 Open: the PMU's 16 routing violations, its clock slew and scan-enable
-slew (fixed in the flow, not yet routed), the top's global route, its
+slew (each with a change in the flow that the PMU has not been built
+with), the top's global route, its
 hold and clock spread, its detailed route, GDS and whole sign-off, flat
 timing and scan shift on routed netlists, and RTL freeze. Closed: the
 bench and its rate, coverage, the mutant bars, the floorplan and scan
