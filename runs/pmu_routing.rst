@@ -143,3 +143,16 @@ session: shift setup -954 ps against +9,053 ps, and func hold -1.8 ps
 against +0.1 ps after a second read of func. The stage therefore judges
 func in the state it started in, and its shift figures serve only the
 hold check.
+
+Third routing, with the changed clock tree stage (stopped)
+----------------------------------------------------------
+
+The clock tree stage of commit 0dd1b4a (scan enable repaired after the
+gate split, gates of at most 12 registers on ICGx8DC: 74 gates, 506
+copies) gave setup +9.7 ps and hold +6.4 ps after the tree with 3,116 hold
+buffers (4.7% of cell area). Its global route (23 minutes) ended at setup
+-29.1 ps (TNS -39.7 ps), hold +6.4 ps, 58.2% utilization and 3,768 hold
+buffers (5.1%). The detailed route followed the second routing's
+curve a little higher (23,088, 9,432, 8,984 violations in the first
+iterations; 92 after the 17th against 30 then) and was stopped there to
+land this record. This block was not repaired, extracted or signed off.

@@ -30,6 +30,9 @@ cluster, trunk         c22bef5 global route \-         \-           \-       43,
 pmu, route from grt    e25c167 routed       -70.1      -444         +2.1     0        16    110 min at 8 threads
 pmu, SLVT swaps        6f198d5 repaired     +6.9       0            +2.1     0        16    229 cells on SLVT
 pmu, RVT hold swaps    241a5db repaired     +6.9       0            +3.0     0        16    sign-off figures, 60 on RVT
+pmu, gates of 12       0dd1b4a clock tree   +9.7       0            +6.4     \-       \-    3,116 hold buffers, 4.7%
+pmu, gates of 12       0dd1b4a global route -29.1      -39.7        +6.4     0        \-    58.2%, 3,768 hold buffers
+pmu, gates of 12       0dd1b4a routed       \-         \-           \-       0        92    stopped at iteration 17
 cluster, F, final view 5c57145 placement    -8.7       -25.7        -9.6     \-       \-    L 65.1%
 cluster, F, final view 5c57145 clock tree   -40.7      -165.1       -53.8    \-       \-    11,138 hold buffers, 7.31%
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================

@@ -99,3 +99,9 @@ it: x 600 to 625 um, y 125 to 175 um (2,120: the channel between
 both read chains leave ``u_slice4`` and the write buses end) and x 475 to
 500 um, y 125 to 175 um (530: the channel between ``u_pmu2`` and
 ``u_pmu3``). The north arm has none.
+
+The stage's own global route (``flow/common/grt.tcl``, 50 overflow
+iterations) was started on the same database. Its overflow iterations took
+about 2.3 to 4 minutes each, with the PMU's detailed route on 8 threads
+beside it; it was stopped after its 19th to land this record, so it gave
+no figure of its own. The probe above is the measure of this floorplan.
