@@ -40,11 +40,11 @@ a leaf of the main tree, like the leaf buffers of the ungated flops. The
 SS read at every register and macro clock pin:
 
 ============================ =========== ========= ===========
-tree                          latency ps  spread ps hold start
+tree                         latency ps  spread ps hold start
 ============================ =========== ========= ===========
-stock                         266 to 371  105       -57 ps
-split at 20, gate subtrees    215 to 276  61        \-
-split at 16, root net only    223 to 266  44        -47 ps
+stock                        266 to 371  105       -57 ps
+split at 20, gate subtrees   215 to 276  61        \-
+split at 16, root net only   223 to 266  44        -47 ps
 ============================ =========== ========= ===========
 
 In the last tree the 130 ungated flops arrive at 230 ps on average, the

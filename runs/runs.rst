@@ -17,7 +17,7 @@ cluster, merge at head 10766b0 placement    -634.8     -3,478,063   10.2     \- 
 cluster, spine reg     e1b57c3 placement    -640.5     -3,630,179   10.2     \-       \-    L 210,563 um2
 cluster, two chains    fcfc6d1 placement    -478.2     -27,266      10.0     \-       \-    L 227,480 um2, 65.0%
 cluster, router, reset c29abc4 placement    -185.9     -28,972      9.7      \-       \-    L 227,480 um2, 65.1%
-cluster, router inputs ca08ab1 placement   +4.9       0            10.4     \-       \-    L 227,480 um2
+cluster, router inputs ca08ab1 placement    +4.9       0            10.4     \-       \-    L 227,480 um2
 pmu, stock tree        a9a6848 clock tree   \-         \-           \-       \-       \-    hold repair ran out (RSZ-0060)
 pmu, split gates       a9a6848 clock tree   +5.9       0            6.5      \-       \-    53.3%, 2,580 hold buffers
 pmu, adjustment 0.25   a9a6848 global route \-         \-           \-       2,740    \-    stopped at iteration 20

@@ -48,16 +48,16 @@ legalizer into a block of about 40 by 10 um beside its PMU's write pins,
 through which the write buses and the read chains of the neighbouring
 slices pass.
 
-=========================================== ========== ============ =========
-placement (trial views)                      overflow   setup WNS    hold
-=========================================== ========== ============ =========
-trial: scan south, strips 10 um, density 0.6 64,111     -5.4         -9.5
-A: scan west, strips 30 um, density 0.45     19,327     -213.9       -9.6
-B: as A, routability-driven placement        17,005     -221.0       -9.6
-C: scan west, strips 30 um + padding, 0.6    11,081     -281.5       -9.5
-D: scan west, strips 10 um + padding, 0.6    64,525     -2.0         -9.5
-E: scan west, strips 20 um + padding, 0.6    \-         -303.5       -9.5
-=========================================== ========== ============ =========
+============================================= ========== ============ =========
+placement (trial views)                       overflow   setup WNS    hold
+============================================= ========== ============ =========
+trial: scan south, strips 10 um, density 0.6  64,111     -5.4         -9.5
+A: scan west, strips 30 um, density 0.45      19,327     -213.9       -9.6
+B: as A, routability-driven placement         17,005     -221.0       -9.6
+C: scan west, strips 30 um + padding, 0.6     11,081     -281.5       -9.5
+D: scan west, strips 10 um + padding, 0.6     64,525     -2.0         -9.5
+E: scan west, strips 20 um + padding, 0.6     \-         -303.5       -9.5
+============================================= ========== ============ =========
 
 Moving the scan pins to the west edge, beside the spine, cleared the band
 over the south arm. Deeper strips let the slices spread, but at 0.45
