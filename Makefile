@@ -9,6 +9,7 @@ PMU_VIEWS ?= build/pmu
 PMU_LEF = $(ROOT)/$(PMU_VIEWS)/pmu.lef
 PMU_LIB_SS = $(ROOT)/$(PMU_VIEWS)/pmu_ss.lib
 PMU_LIB_FF = $(ROOT)/$(PMU_VIEWS)/pmu_ff.lib
+PMU_GDS = $(ROOT)/$(PMU_VIEWS)/final.gds
 
 include flow/pmu.mk
 include flow/pmu_cluster.mk

@@ -9,6 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PMU_LEF ?= $(CLUSTER_ROOT)/build/pmu/pmu.lef
 PMU_LIB_SS ?= $(CLUSTER_ROOT)/build/pmu/pmu_ss.lib
 PMU_LIB_FF ?= $(CLUSTER_ROOT)/build/pmu/pmu_ff.lib
+PMU_GDS ?= $(CLUSTER_ROOT)/build/pmu/final.gds
 CLUSTER_VIEWS = $(PMU_LEF) $(PMU_LIB_SS) $(PMU_LIB_FF)
 
 # The platform's list plus DFFHQx4, which has no scan twin. It must be given on
@@ -160,9 +161,9 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
 # The PMU's layout is merged in from its own GDS.
 CLUSTER_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
-	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(CLUSTER_ROOT)/build/pmu/final.gds
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(PMU_GDS)
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_ROOT)/build/pmu/final.gds
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(PMU_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(CLUSTER_BUILD)/klayout.lyt \
 		--lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER_BUILD)

@@ -2,7 +2,7 @@ include = "signoff/pmu_cluster.limits.toml"
 design = "designs/pmu_cluster.json"
 patience = 4
 
-# The PMU's views: the routed block's, or the placed block's early views
+# The PMU's views (abstract, timing views and GDS): the routed block's, or the placed block's early views
 # (-D views=build/pmu/early) for the checks that run before it is routed.
 [vars]
 views = "build/pmu"
@@ -27,7 +27,7 @@ model = ["rtl/model/fakeregfile_128x64.v"]
 [[macro]]
 name = "pmu"
 lef = "$views/pmu.lef"
-gds = "build/pmu/final.gds"
+gds = "$views/final.gds"
 lib = { slow = "$views/pmu_ss.lib", typical = "$views/pmu_tt.lib", fast = "$views/pmu_ff.lib" }
 
 [[inserted]]

@@ -330,13 +330,19 @@ proc group_by_radius {iterms radius size} {
     return $groups
 }
 
-set register_groups [concat [group_by_means $flop_pins 80] [group_by_radius $gate_pins 30.0 12]]
+set flop_groups [group_by_means $flop_pins 80]
+set gate_groups [group_by_radius $gate_pins 30.0 12]
+set register_groups [concat $flop_groups $gate_groups]
 
 # REGISTER BRANCHES
-# The tap branches also leave the root with one length for all. Each moves
-# later to the stage of the delay line that aligns its registers.
+# The branches to free registers leave the root with one length for all.
+# Each moves later to the stage of the delay line that aligns its registers.
+# Branches to clock gates take the shortest path: their registers lie a gate
+# and a tree of up to 3,072 sinks further down, and with the common length
+# (425 um) the largest groups arrived 40 to 85 ps after the others at SS with
+# no earlier stage to move to.
 set register_length 0.0
-foreach group $register_groups {
+foreach group $flop_groups {
     set target [nearest_row_point [lrange $group 1 2]]
     set register_length [expr {max($register_length, [distance $root_xy $target])}]
 }
@@ -345,7 +351,8 @@ set tap_branches {}
 set index 0
 foreach group $register_groups {
     set target [nearest_row_point [lrange $group 1 2]]
-    lassign [clock_branch clk_tap_$index $root_net $root_xy $target $register_length $branch_cell] net first second
+    set length [expr {$index < [llength $flop_groups] ? $register_length : [distance $root_xy $target]}]
+    lassign [clock_branch clk_tap_$index $root_net $root_xy $target $length $branch_cell] net first second
     foreach iterm [lindex $group 0] {
         $iterm connect $net
     }

@@ -36,6 +36,33 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad
 # fences.
 set block [ord::get_db_block]
 set halo 2.0
+
+# The global placer packs each slice at the global density (0.60), and the
+# legalizer then piled it against the strip's nearest edge: at the slice
+# junctions under the notch a probe global route (three overflow
+# iterations) of the placed top left 1,969 overflowing tracks. Each slice is
+# spread over its strip instead, keeping the placer's order in x and in y;
+# the same probe then left 21.
+proc spread_slice {members x1 x2 y1 y2} {
+    set count [llength $members]
+    set points [lmap inst $members { list $inst {*}[$inst getLocation] }]
+    set new_x {}
+    set index 0
+    foreach point [lsort -integer -index 1 $points] {
+        set inst [lindex $point 0]
+        set room [expr {$x2 - $x1 - [[$inst getMaster] getWidth]}]
+        dict set new_x $inst [expr {$x1 + int(($index + 0.5) / $count * $room)}]
+        incr index
+    }
+    set index 0
+    foreach point [lsort -integer -index 2 $points] {
+        set inst [lindex $point 0]
+        set room [expr {$y2 - $y1 - [[$inst getMaster] getHeight]}]
+        $inst setLocation [dict get $new_x $inst] [expr {$y1 + int(($index + 0.5) / $count * $room)}]
+        incr index
+    }
+}
+
 set min_depths {10.0 10.0 30.0 30.0 30.0 10.0 10.0 30.0}
 for {set k 0} {$k < 8} {incr k} {
     set area 0.0
@@ -67,6 +94,7 @@ for {set k 0} {$k < 8} {incr k} {
         $group addInst $inst
     }
     puts [format "slice %d: %d cells, %.1f um2, y %.2f to %.2f" $k [llength $members] $area $y1 $y2]
+    spread_slice $members [$box xMin] [$box xMax] [$block micronsToDbu $y1] [$block micronsToDbu $y2]
 }
 
 # TIE CELLS
