@@ -106,10 +106,11 @@ $(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
 # ROUTING VIOLATIONS
 # The nets in the router's last violations are routed again.
 $(PMU_BUILD)/stamps/fix: pmu-force $(PMU_BUILD)/8_route.odb
-	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb $(PMU_BUILD)/route_drc.rpt flow/common/route_fix.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb $(PMU_BUILD)/route_drc.rpt flow/common/route_fix.tcl flow/common/route_fix.sh flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/8_fix.odb: $(PMU_BUILD)/stamps/fix
-	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/8_fix.log flow/common/route_fix.tcl
+	PMU_SDC_MODE=func FLOW_LEVEL=pmu FLOW_THREADS=$(PMU_THREADS) flow/common/route_fix.sh $(PMU_BUILD) $(PMU_BUILD)/logs/8_fix.log \
+		openroad -threads $(PMU_THREADS) -no_init -no_splash -exit
 
 # REPAIR ON THE ROUTED BLOCK
 # Timing is repaired once more with extracted parasitics, by swapping cells

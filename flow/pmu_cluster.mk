@@ -138,10 +138,12 @@ $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
 
 $(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/route_drc.rpt $(CLUSTER_BACK) \
-		$(CLUSTER_ROOT)/flow/common/route_fix.tcl)
+		$(CLUSTER_ROOT)/flow/common/route_fix.tcl $(CLUSTER_ROOT)/flow/common/route_fix.sh)
 
 $(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
-	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_fix.log $(CLUSTER_ROOT)/flow/common/route_fix.tcl
+	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
+		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
+		flow/common/route_fix.sh $(CLUSTER_BUILD) $(CLUSTER_BUILD)/logs/8_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_fix.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \

@@ -94,3 +94,44 @@ hold WNS -53.8 ps at SS and -44.7 ps at FF, on scan inputs of the switch's
 FIFO entries, with 11,138 hold buffers (7.31% of cell area).
 
 Open: the trunk's length to the PMU pins, the register spread, and hold.
+
+Gated taps on shortest branches
+-------------------------------
+
+Per tap, the registers' late arrivals at SS on the clock-tree database
+above showed the cause of the spread: every tap to free registers had
+moved to the second to fifth stage of the delay line and arrived at 503
+to 521 ps on average, while the taps to the largest clock-gate groups
+(six and twelve gates, 1,319 and 3,072 registers) stayed on the root and
+arrived at 554 to 576 ps on average, with no earlier stage to move to.
+All taps had the wire of the farthest (425 um, to the AHB slave in the
+south-west corner). Since commit bee0f0c the taps to clock gates take
+the shortest path from the root, and the delay line aligns them with the
+rest.
+
+On the placement of that commit (slices spread over their strips, see
+top_global_route.rst; routed PMU views of the second routing), the stage
+gave:
+
+=========================================== ================ ================
+figure (placement estimates)                 SS               FF
+=========================================== ================ ================
+``clk`` pin to PMU clock pins                284.9 to 292.7   192.6 to 196.7
+PMU view insertion                           144.1 to 206.0   90.2 to 130.2
+``clk`` pin to top registers                 437.8 to 502.0   275.2 to 331.1
+mean of the top registers                    474.0            292.1
+flat, any register                           429.0 to 502.0   275.2 to 331.1
+=========================================== ================ ================
+
+The PMU pins are within their 300 ps budget, and flat skew is 72.9 ps at
+SS and 55.8 ps at FF, against the 100 ps limit. The tap alignment ended
+with its worst tap 23.0 ps off target (60.3 ps before). After repair:
+setup WNS -28.3 ps (TNS -71.9 ps, on the configuration bus's response
+registers behind the slices' error and read-data chains, and the
+switch's pending counters), hold WNS -5.3 ps at SS and -33.4 ps at FF
+(scan inputs in the shift mode), 11,601 hold buffers (7.42% of cell
+area); hold repair stopped at its budget of 8%. Most hold buffers serve
+the scan chains: of the 9,484 non-buffer loads of the hold buffers in
+the run on the earlier placement, 5,254 were scan inputs of the read
+FIFO entries, 1,024 the write FIFO entries' data inputs from the stream
+ports and 512 the stream ports' input buffers.

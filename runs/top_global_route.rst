@@ -105,3 +105,29 @@ iterations) was started on the same database. Its overflow iterations took
 about 2.3 to 4 minutes each, with the PMU's detailed route on 8 threads
 beside it; it was stopped after its 19th to land this record, so it gave
 no figure of its own. The probe above is the measure of this floorplan.
+
+Slices spread over their strips
+-------------------------------
+
+The layout picture of that placement showed each slice east of the
+switch as a dense wedge at one end of its strip: the global placer had
+packed it at the global density (0.60), and the legalizer moved it into
+its fence from the nearest side. Placement now spreads each slice over
+its strip before legalizing it, keeping the global placer's order in x
+and in y (commit bee0f0c). Both placements below read the views of the
+PMU's second routing, and both probes ran three overflow iterations at 4
+threads on the placed database (no clock tree):
+
+================================= ========== ========= ============ ==========
+placement                         overflow   GR time   setup WNS    TNS
+================================= ========== ========= ============ ==========
+strips as before (3dbeeee flow)   1,969      4:01      -5.9 ps      -16.9 ps
+slices spread (bee0f0c)           21         1:06      -66.2 ps     -1,026.7 ps
+================================= ========== ========= ============ ==========
+
+Before the spread, 1,896 of the 1,969 were horizontal, at x 600 to 625 um
+(the junction of ``u_slice3`` and ``u_slice4``) and x 475 to 500 um.
+After it, 21 horizontal tracks overflow at one spot west of the notch.
+The spread costs setup on the chains that pass from slice to slice (the
+configuration error and read-data chains into ``u_cfg_bus``): -66.2 ps
+at placement, -28.3 ps after the clock tree's repair.

@@ -11,6 +11,11 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $::env(PROBE_DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
+if {[info exists grt_adjustments]} {
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }

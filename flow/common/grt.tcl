@@ -18,6 +18,13 @@ kit_set_dont_use
 # five iterations left 49.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
+# A level may set its own adjustment on some layers (grt_adjustments in its
+# level.tcl).
+if {[info exists grt_adjustments]} {
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 
 # The tree's double-spacing rule made the router drop it again net by net at
 # the top (GRT-0273), each time rerunning its overflow iterations, so the
