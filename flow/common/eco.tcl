@@ -80,11 +80,14 @@ proc eco_take_back {table_name delay} {
     return $back
 }
 
-# Each round swaps every LVT cell on the failing paths, then times again.
+# Each round swaps every LVT cell on paths with less than setup_margin of
+# setup slack, then times again. Sign-off read the PMU's worst path 0.1 ps
+# below the stage's figure (-0.002 ps against +0.1 ps), hence the margin.
+set setup_margin 3.0
 set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
     set changes 0
-    foreach inst [eco_path_instances max 0.0 2000] {
+    foreach inst [eco_path_instances max $setup_margin 2000] {
         set twin [eco_twin [$inst getMaster]]
         if {$twin eq "NULL"} continue
         dict set swapped [$inst getName] [[$inst getMaster] getName]
