@@ -156,3 +156,54 @@ buffers (5.1%). The detailed route followed the second routing's
 curve a little higher (23,088, 9,432, 8,984 violations in the first
 iterations; 92 after the 17th against 30 then) and was stopped there to
 land this record. This block was not repaired, extracted or signed off.
+
+The same routing, run to its end
+--------------------------------
+
+Run again from the same global route (make at commit 3dbeeee, 8 threads),
+the detailed route took 125 minutes (30 iterations, 18 GB peak) and ended
+with 7 violations, all on M3 against VDD between x 43.6 and 49.2 um and y
+52.4 and 60.0 um, beside the supply via stacks where the second routing
+left its 16 (2 shorts, 5 spacing), and no antenna violation. The curve:
+
+.. code-block:: text
+
+   23088 9432 8984 3426 2537 2040 1650 1453 1302 1073 830 437 272 204 114
+   105 92 92 79 58 41 41 13 12 12 12 12 8 7 7 7
+
+The reroute stage (``flow/common/route_fix.tcl``, 4 nets) then stopped
+after 508 s with ``DRT-1231 Pin u_rd_ag.g_lane\[4\].stage_address\[11\]$_DFF_P_/SI
+does not have access point``, on a net it had not been given. The stage
+now runs through ``flow/common/route_fix.sh``, which adds the net of such
+a pin to the nets routed again and starts over, at most five times.
+
+Running the global route stage again (its script had gained the per-level
+layer adjustments, which do not apply to the PMU) gave setup -25.9 ps (TNS
+-59.8 ps), hold +4.3 ps and 3,756 hold buffers, against -29.1 ps, +6.4 ps
+and 3,768 from the same clock-tree database before. The stage's database
+therefore differed, and the detailed route would have run again; it was
+stopped. Whether the global route stage repeats exactly at a fixed thread
+count was not settled; the top's placement, run twice, gave identical
+databases.
+
+The reroute, repair and views of that routing were run by hand, at 4
+threads, with the stages of commits f6cffa4 and a4e20a8 and the one pin of the stopped
+attempt given up front (``build/pmu/route_fix_pins.txt``; the make
+target's ``route_fix.sh`` finds it itself in its first attempt). The
+reroute took 5 nets off (the 4 of the violations and the pin's net) and
+ended clean after 9 iterations in 43 minutes:
+
+.. code-block:: text
+
+   111 42 53 52 52 5 5 1 0
+
+with no antenna violation. Read with its own extraction, the routed
+block had setup WNS -56.2 ps (TNS -279.9 ps) and hold +3.6 ps. The repair
+on the routed block with a setup margin of 3 ps (a4e20a8)
+moved 220 cells to SLVT and 45 to RVT: setup +15.8 ps and hold +4.6 ps on
+the stage's parasitics, +3.7 ps and +4.6 ps on the final stage's own
+extraction. Clock arrival at SS from the clock pin is 182.4 ps at the
+earliest register and 275.7 ps at the latest register file clock pin
+(93.3 ps apart); at FF 108.5 to 164.9 ps. The first repair, without the
+margin, ended at +0.1 ps, which sign-off read as -0.002 ps
+(pmu_signoff.rst).

@@ -64,3 +64,38 @@ structure, drc (40 of 196 windows), slack (setup +6.9 ps, hold +3.0 ps),
 gatesim (22 of 22) and mutants now pass. 60 cells went to RVT for hold
 and 229 to SLVT for setup. The clock and slew misses need the changed
 clock tree stage (0dd1b4a), and so a new routing.
+
+Third whole runs
+----------------
+
+``signoff run signoff/pmu.toml -j 8 --record`` on the third routing
+(pmu_routing.rst: routed by ``make`` at 3dbeeee; reroute, repair, views
+and GDS by hand with the stages of f6cffa4 and a4e20a8). The first of two
+runs, on the repair without a setup margin, ended with slack failing on
+one path (setup -0.002 ps; the final stage had read +0.1 ps) and routing,
+lvs and clocks failing only because their pending rows no longer had
+anything to cover. The repair was run again with its 3 ps margin
+(a4e20a8), those rows were removed, and the second run gave
+``SIGNOFF FAIL``: 25 checks passed, slack failed and electrical stayed
+open.
+
+=========== ===================================================================
+check       what is left
+=========== ===================================================================
+slack       setup -0.002 ps at SS, ``wr_valid`` to
+            ``u_wr_port_gate.u_icg_split1/ENA`` (89 ps setup on ICGx8DC),
+            1 of 12,164 endpoints; the repair stage read +15.8 ps there on
+            the parasitics it started from, the final stage +3.7 ps, so the
+            margin did not reach it. Its pending row was written while the
+            run went on, so the run shows it as failed, not open.
+electrical  21 pins over 320 ps at SS, 8 at TT and FF: NAND2 inputs behind
+            four OA21x2 nets with long wires (up to 495 ps) and 13 clock-gate
+            test enables at up to 335 ps (open)
+=========== ===================================================================
+
+routing (no violation), lvs, clocks (clock slew at TT within 60 ps), drc
+(40 of 196 windows), gatesim (22 of 22), equiv, ir, power, coverage and
+mutants pass. Figures (runs/signoff.csv): setup -0.002 ps, hold +4.6 ps,
+24,934 timed endpoints, power 39.4 mW, wire length 388,829 um, cell area
+5,343 um2. The scan shift check passes through all 8 chains of the routed
+netlist (``scripts/scan_shift.sh pmu``).

@@ -35,6 +35,12 @@ pmu, gates of 12       0dd1b4a global route -29.1      -39.7        +6.4     0  
 pmu, gates of 12       0dd1b4a routed       \-         \-           \-       0        92    stopped at iteration 17
 cluster, F, final view 5c57145 placement    -8.7       -25.7        -9.6     \-       \-    L 65.1%
 cluster, F, final view 5c57145 clock tree   -40.7      -165.1       -53.8    \-       \-    11,138 hold buffers, 7.31%
+cluster, slices spread bee0f0c placement    -66.2      -1,026.7     -9.4     21 probe \-    L 65.2%, probe of 3 iterations
+cluster, gate taps     bee0f0c clock tree   -28.3      -71.9        -33.4    \-       \-    11,601 hold buffers, 7.42%
+cluster, gate taps     bee0f0c global route \-         \-           \-       \-       \-    stopped in iteration 50
+cluster, vertical 0    f6cffa4 global route -167.9     -4,588.5     -170.9   0        \-    before repair; 9 iterations
+pmu, gates of 12       3dbeeee routed       -56.2      -279.9       +3.6     0        7     125 min at 8 threads
+pmu, reroute, margin   a4e20a8 repaired     +3.7       0            +4.6     0        0     220 SLVT, 45 RVT; by hand, 4 threads
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

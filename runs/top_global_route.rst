@@ -131,3 +131,37 @@ After it, 21 horizontal tracks overflow at one spot west of the notch.
 The spread costs setup on the chains that pass from slice to slice (the
 configuration error and read-data chains into ``u_cfg_bus``): -66.2 ps
 at placement, -28.3 ps after the clock tree's repair.
+
+The stage's global route
+------------------------
+
+On the clock-tree database of the spread placement, with the stage's
+adjustment of 0.10 on every layer, the overflow iterations slowed from
+about one to five minutes each. The stage was stopped in its 50th
+iteration (about 100 minutes) and gave no figure. A probe of the same
+database (three iterations) left 2,308 overflowing tracks, 2,250 of them
+vertical (M3 1,285, M5 648, M7 314), at x 75 to 175 um, y 150 to 175 um:
+the switch's read FIFOs, whose internal nets and buffers make up most of
+the nets there. Padding the FIFO entries' cells by two sites when
+legalizing did not help (2,579). Without the adjustment on M3, M5 and M7
+the probe left 270 (commit f6cffa4, ``grt_adjustments`` in
+flow/pmu_cluster/level.tcl).
+
+The stage then converged in 9 iterations (6 min 41 s) with no overflow.
+Before its repair it read setup WNS -167.9 ps (TNS -4,588.5 ps) and hold
+WNS -170.9 ps, at 54.8% utilization with 85,291 instances and 11,588 hold
+buffers (7.4% of cell area).
+
+Clock on global-route parasitics
+--------------------------------
+
+The clock tree stage estimates clock wires at M6's resistance and aligns
+the taps by those estimates (worst tap 23 ps off). Estimated from the
+global route (clock layers M4 to M7, ten iterations, a separate session),
+the taps' mean late arrivals at SS spread from 531 to 659 ps: the
+branches to free registers, which all carry the 425 um of the farthest,
+arrive 600 to 659 ps, and those to clock gates, which take the shortest
+path, 532 to 628 ps. The hold misses at global route follow from it. The
+branches' wire does not lie on M6 alone once routed, so the wire-matching
+and the alignment do not hold; the next step is to keep the trunk and
+branches on M6 and M7, or to align the taps again on routed estimates.
