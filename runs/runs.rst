@@ -38,7 +38,7 @@ cluster, F, final view 5c57145 clock tree   -40.7      -165.1       -53.8    \- 
 cluster, slices spread bee0f0c placement    -66.2      -1,026.7     -9.4     21 probe \-    L 65.2%, probe of 3 iterations
 cluster, gate taps     bee0f0c clock tree   -28.3      -71.9        -33.4    \-       \-    11,601 hold buffers, 7.42%
 cluster, gate taps     bee0f0c global route \-         \-           \-       \-       \-    stopped in iteration 50
-cluster, vertical 0    f6cffa4 global route -167.9     -4,588.5     -170.9   0        \-    before repair; 9 iterations
+cluster, vertical 0    f6cffa4 global route -167.9     -4,588.5     -170.9   0        \-    before repair, repair stopped
 pmu, gates of 12       3dbeeee routed       -56.2      -279.9       +3.6     0        7     125 min at 8 threads
 pmu, reroute, margin   a4e20a8 repaired     +3.7       0            +4.6     0        0     220 SLVT, 45 RVT; by hand, 4 threads
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================

@@ -150,7 +150,10 @@ flow/pmu_cluster/level.tcl).
 The stage then converged in 9 iterations (6 min 41 s) with no overflow.
 Before its repair it read setup WNS -167.9 ps (TNS -4,588.5 ps) and hold
 WNS -170.9 ps, at 54.8% utilization with 85,291 instances and 11,588 hold
-buffers (7.4% of cell area).
+buffers (7.4% of cell area). Its repair (``repair_design`` at the level's
+slew limit of 150 ps, then setup and hold repair) ran for more than two
+hours without a line of progress in its log and was stopped; the
+stage wrote no database and no repaired figure.
 
 Clock on global-route parasitics
 --------------------------------

@@ -44,7 +44,8 @@ The top was built again on the views of the PMU's second routing
   in 9 iterations with no overflow.
 
 On routed estimates the taps spread over 128 ps, and the stage read setup
--167.9 ps and hold -170.9 ps before its repair. The top has no detailed
+-167.9 ps and hold -170.9 ps before its repair, which ran for more than two
+hours and was stopped. The top has no detailed
 route, no GDS and no sign-off run. PMU figures come from the runs named
 above, top figures from commits bee0f0c and f6cffa4, and runs/runs.rst
 lists the runs.
