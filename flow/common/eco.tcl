@@ -65,12 +65,12 @@ proc eco_path_instances {delay slack_max count} {
     return [dict values $insts]
 }
 
-# Swapped cells on failing paths of one kind go back to the masters kept in
-# the named table; returns how many went back.
-proc eco_take_back {table_name delay} {
+# Swapped cells on paths of one kind with less than slack_max of slack go
+# back to the masters kept in the named table; returns how many went back.
+proc eco_take_back {table_name delay {slack_max 0.0}} {
     upvar #0 $table_name table
     set back 0
-    foreach inst [eco_path_instances $delay 0.0 2000] {
+    foreach inst [eco_path_instances $delay $slack_max 2000] {
         if {[dict exists $table [$inst getName]]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $table [$inst getName]]]
             dict unset table [$inst getName]
@@ -117,7 +117,9 @@ eco_revert_all func
 # Cells on paths with less than hold_margin of hold slack go to their RVT
 # twins, which are slower on the same footprint; flops, latches and clock
 # gates stay. On the PMU, sign-off read 3 ps less hold on input paths than
-# the stage did, hence the margin. A swap that breaks setup goes back.
+# the stage did, hence the margin. A swap that leaves a path under the setup
+# margin goes back: taken back only below zero, an RVT input buffer left the
+# PMU's input wr_valid at -0.002 ps at sign-off (third routing).
 set hold_margin 8.0
 proc eco_rvt_twin {master} {
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
@@ -138,7 +140,7 @@ for {set round 0} {$round < 5} {incr round} {
         $inst swapMaster $twin
         incr changes
     }
-    set back [eco_take_back slowed max]
+    set back [eco_take_back slowed max $setup_margin]
     puts [format "eco hold round %d: %d cells to RVT, %d back for setup, hold WNS %.1f ps" \
         $round $changes $back [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {!$changes || $changes == $back} break
