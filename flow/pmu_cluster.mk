@@ -109,7 +109,7 @@ top-place: $(CLUSTER_BUILD)/5_place.odb
 # CLOCK TREE
 $(CLUSTER_BUILD)/stamps/cts: $(CLUSTER_BUILD)/5_place.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_FLOW)/cts.tcl \
-		$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+		$(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/6_cts.odb: $(CLUSTER_BUILD)/stamps/cts
 	@mkdir -p $(CLUSTER_BUILD)/logs
@@ -125,7 +125,8 @@ CLUSTER_BACK = $(CLUSTER_ROOT)/flow/pmu_cluster/level.tcl $(CLUSTER_ROOT)/flow/c
 	$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS)
 
 $(CLUSTER_BUILD)/stamps/grt: $(CLUSTER_BUILD)/6_cts.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/grt.tcl)
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/grt.tcl \
+		$(CLUSTER_FLOW)/clock_trunk.tcl)
 
 $(CLUSTER_BUILD)/7_grt.odb: $(CLUSTER_BUILD)/stamps/grt
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/7_grt.log $(CLUSTER_ROOT)/flow/common/grt.tcl

@@ -37,27 +37,39 @@ foreach net [[ord::get_db_block] getNets] {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 
+# LEVEL STEPS
+# A level's level.tcl may define either step: grt_after_route runs on the
+# routed estimates before any repair, and grt_repair replaces the repair.
+if {![llength [info procs grt_after_route]]} {
+    proc grt_after_route {} {}
+}
+if {![llength [info procs grt_repair]]} {
+    # The kit's slew limit of 320 ps let BUFx2 cells drive 43 fF of routed
+    # wire at 286 ps, which cost the gate behind them another 150 ps. The
+    # flow holds slews to the level's own limit.
+    # The functional mode holds the scan multiplexers on D, so the chains
+    # get their hold repair in the shift mode.
+    proc grt_repair {} {
+        global max_slew mode_variable sdc_file
+        set_max_transition $max_slew [current_design]
+        repair_design
+        repair_timing -setup -repair_tns 100 -max_passes 200
+        repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+        set ::env($mode_variable) shift
+        flow_read_sdc $sdc_file
+        estimate_parasitics -global_routing
+        repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+        set ::env($mode_variable) func
+        flow_read_sdc $sdc_file
+    }
+}
+
 # REPAIR ON ROUTED ESTIMATES
-# The kit's slew limit of 320 ps let BUFx2 cells drive 43 fF of routed wire
-# at 286 ps, which cost the gate behind them another 150 ps. The flow holds
-# slews to the level's own limit.
 estimate_parasitics -global_routing
+grt_after_route
 file delete $build/grt_timing.txt
 flow_stage_summary $build/grt_timing.txt "global route, before repair"
-set_max_transition $max_slew [current_design]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-
-# SHIFT HOLD
-# The functional mode holds the scan multiplexers on D, so the chains get
-# their hold repair in the shift mode.
-set ::env($mode_variable) shift
-flow_read_sdc $sdc_file
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set ::env($mode_variable) func
-flow_read_sdc $sdc_file
+grt_repair
 
 # LEGALIZE AND ROUTE THE CHANGES
 global_route -start_incremental

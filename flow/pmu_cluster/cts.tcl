@@ -10,182 +10,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # run on M6 and M7, so the tree is estimated on M6.
 set_wire_rc -clock -layer M6
 
-# PMU VIEW
-# The PMU's registers see its clock pin late by the clock tree in its view.
-proc view_clock_tree {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-        error "$path gives no time unit"
-    }
-    set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-    set pattern {_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}
-    set figures {}
-    foreach side {min max} {
-        if {![regexp $side$pattern $text -> value]} {
-            error "$path has no ${side}_clock_tree_path on its clock pin"
-        }
-        dict set figures $side [expr {$scale * $value}]
-    }
-    return $figures
-}
-
-set scenes {ss ff}
-set pmu_view [dict create ss [view_clock_tree $::env(PMU_LIB_SS)] ff [view_clock_tree $::env(PMU_LIB_FF)]]
-# The top registers aim at the middle of the PMU's spread. Aimed at its
-# maximum (trial views), they arrived 495 to 563 ps at SS against 447 to
-# 530 ps for the PMU's sinks: 116 ps flat, over the 100 ps limit, and late
-# for the PMU's outputs into the slices.
-set pmu_insertion [dict map {scene figures} $pmu_view {
-    expr {([dict get $figures min] + [dict get $figures max]) / 2}
-}]
-puts [format "PMU view clock tree: SS %.1f to %.1f ps, FF %.1f to %.1f ps" \
-    {*}[dict values [dict get $pmu_view ss]] {*}[dict values [dict get $pmu_view ff]]]
-
-# GEOMETRY
+source [file join [file dirname [info script]] clock_trunk.tcl]
+clock_view_setup {ss ff}
 set block [ord::get_db_block]
-
-proc um {value} {
-    return [[ord::get_db_block] dbuToMicrons $value]
-}
-
-proc box_centre {box} {
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Rows in dbu, and the spans taken by fixed cells
-set rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-# Points every 2 um on every fourth row
-set row_points {}
-set index 0
-foreach row $rows {
-    if {[incr index] % 4} continue
-    lassign $row y x_min x_max
-    for {set x [expr {[um $x_min] + 1.0}]} {$x < [um $x_max] - 1.0} {set x [expr {$x + 2.0}]} {
-        lappend row_points [list $x [um $y]]
-    }
-}
-
-proc nearest_row_point {xy} {
-    global row_points
-    set best {}
-    set best_distance 1e12
-    foreach point $row_points {
-        set d [distance $point $xy]
-        if {$d < $best_distance} {
-            set best $point
-            set best_distance $d
-        }
-    }
-    return $best
-}
-
-# The row point that splits a path of length um from source to target into
-# two legs as equal as the rows allow.
-proc branch_point {source target length} {
-    global row_points
-    set best {}
-    set best_cost 1e12
-    foreach point $row_points {
-        set first [distance $source $point]
-        set second [distance $point $target]
-        set cost [expr {10.0 * abs($first + $second - $length) + abs($first - $second)}]
-        if {$cost < $best_cost} {
-            set best $point
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
-# Every tree cell is fixed on the free site nearest its point before the
-# legalizer runs, so that the legalizer moves the logic and not the tree.
-proc fix_at {inst xy} {
-    global rows site_width taken
-    set block [ord::get_db_block]
-    set width [[$inst getMaster] getWidth]
-    set x [$block micronsToDbu [lindex $xy 0]]
-    set y [$block micronsToDbu [lindex $xy 1]]
-    set order {}
-    foreach row $rows {
-        lassign $row row_y x_min x_max
-        set dx [expr {$x < $x_min ? $x_min - $x : ($x > $x_max - $width ? $x - $x_max + $width : 0)}]
-        lappend order [list [expr {abs($row_y - $y) + $dx}] $row]
-    }
-    foreach entry [lsort -integer -index 0 $order] {
-        lassign [lindex $entry 1] row_y x_min x_max orient
-        set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-        set start [expr {$x_min + (($x - $width / 2 - $x_min) / $site_width) * $site_width}]
-        for {set step 0} {$step < 200} {incr step} {
-            set left [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
-            if {$left < $x_min || $left + $width > $x_max} continue
-            set free 1
-            foreach span $spans {
-                if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
-                $inst setOrient $orient
-                $inst setLocation $left $row_y
-                $inst setPlacementStatus FIRM
-                dict lappend taken $row_y [list $left [expr {$left + $width}]]
-                return
-            }
-        }
-    }
-    error "no free site for [$inst getName]"
-}
-
-# TREE CELLS
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc clock_buffer {name master xy input output} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    fix_at $inst $xy
-    return $inst
-}
-
-# Three buffers: at the source, at the branch point and at the target.
-proc clock_branch {name net source target length last_master} {
-    global branch_cell
-    set middle [branch_point $source $target $length]
-    set first_net [clock_net ${name}_a]
-    set second_net [clock_net ${name}_b]
-    set end_net [clock_net $name]
-    clock_buffer ${name}_a $branch_cell $source $net $first_net
-    clock_buffer ${name}_b $branch_cell $middle $first_net $second_net
-    clock_buffer ${name}_c $last_master $target $second_net $end_net
-    return [list $end_net [distance $source $middle] [distance $middle $target]]
-}
+clock_geometry
 
 # SINKS
 set clock_port [$block findBTerm clk]
@@ -210,11 +38,6 @@ foreach iterm [$port_net getITerms] {
 }
 
 # TRUNK
-set branch_cell BUFx12f_ASAP7_75t_L
-set root_cell BUFx16f_ASAP7_75t_L
-set pmu_pin_cell BUFx24_ASAP7_75t_L
-set delay_cell BUFx8_ASAP7_75t_L
-set segment_limit 200.0
 
 # The root stands at the south edge of the spine, north of the pin.
 set spine_edge 1e12
@@ -380,151 +203,21 @@ detailed_placement -max_displacement 100
 # ALIGNMENT
 set_propagated_clock [all_clocks]
 
-proc update_timing {} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
-
-# Rising clk arrival, midway between early and late
-proc rise_arrival {pin scene} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ clk \^} [$path tag] -> path_scene] && $path_scene eq $scene} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        error "no clk arrival at $pin"
-    }
-    return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc mean_arrival {pins scene} {
-    return [mean [lmap pin $pins { rise_arrival $pin $scene }]]
-}
-
-proc scene_error {times targets} {
-    set error 0.0
-    dict for {scene time} $times {
-        set error [expr {max($error, abs($time - [dict get $targets $scene]))}]
-    }
-    return $error
-}
-
-# Register clock pins, or clock gates, below a net. The tree builder's dummy
-# loads have no output net and count as neither.
-proc sinks_below {net kind} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match ICG* $master]} {
-                if {$kind eq "gates"} {
-                    lappend found $inst
-                } else {
-                    lappend nets [[$inst findITerm GCLK] getNet]
-                }
-            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-                set output [[$inst getFirstOutput] getNet]
-                if {$output ne "NULL"} { lappend nets $output }
-            } elseif {$kind eq "registers"} {
-                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-set tap_registers {}
+clock_tap_registers
 set gate_registers {}
 foreach net $tap_nets {
-    dict set tap_registers $net [sinks_below [$block findNet $net] registers]
     foreach gate [sinks_below [$block findNet $net] gates] {
         dict set gate_registers $net $gate [sinks_below [[$gate findITerm GCLK] getNet] registers]
     }
 }
 
-# Delay line
-# Buffers at the root in a string, stage 0 being the root net
+# Delay line of two stages to start
 set delay_nets [list $root_net]
-proc add_delay_stage {} {
-    global delay_nets delay_cell root_xy
-    set stage [llength $delay_nets]
-    set net [clock_net clk_delay_$stage]
-    clock_buffer clk_delay_$stage $delay_cell $root_xy [lindex $delay_nets end] $net
-    lappend delay_nets $net
-}
 add_delay_stage
 add_delay_stage
 
-# Trim sizes
-# A weaker first buffer delays a branch by less than a stage. What each size
-# adds is measured once, on a register branch.
-set trim_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set probe [lindex $tap_branches 0]
-foreach iterm [[[$probe findITerm Y] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} { set probe_pin "[[$iterm getInst] getName]/Y" }
-}
-set trim_delays {}
-foreach cell $trim_cells {
-    $probe swapMaster [[ord::get_db] findMaster $cell]
-    update_timing
-    foreach scene $scenes {
-        dict set trim_delays $cell $scene [rise_arrival $probe_pin $scene]
-    }
-}
-$probe swapMaster [[ord::get_db] findMaster $branch_cell]
-foreach cell [lreverse $trim_cells] {
-    foreach scene $scenes {
-        dict set trim_delays $cell $scene [expr {[dict get $trim_delays $cell $scene] - [dict get $trim_delays $branch_cell $scene]}]
-    }
-    puts [format "trim %-20s SS %5.1f ps, FF %5.1f ps" $cell [dict get $trim_delays $cell ss] [dict get $trim_delays $cell ff]]
-}
-
-# PMU branches
-# Each is trimmed towards the latest PMU pin.
-for {set pass 0} {$pass < 3} {incr pass} {
-    update_timing
-    set times {}
-    set latest {}
-    foreach pin $pmu_clock_pins {
-        set branch [$block findInst clk_[lindex [split $pin /] 0]_a]
-        foreach scene $scenes {
-            set time [expr {[rise_arrival $pin $scene] - [dict get $trim_delays [[$branch getMaster] getName] $scene]}]
-            dict set times $pin $scene $time
-            dict set latest $scene [expr {[dict exists $latest $scene] ? max([dict get $latest $scene], $time) : $time}]
-        }
-    }
-    set changes 0
-    dict for {pin base} $times {
-        set branch [$block findInst clk_[lindex [split $pin /] 0]_a]
-        set best {}
-        set best_error 1e12
-        foreach cell $trim_cells {
-            set error [scene_error [dict map {scene time} $base { expr {$time + [dict get $trim_delays $cell $scene]} }] $latest]
-            if {$error < $best_error - 1.0} {
-                set best $cell
-                set best_error $error
-            }
-        }
-        if {$best ne [[$branch getMaster] getName]} {
-            $branch swapMaster [[ord::get_db] findMaster $best]
-            incr changes
-        }
-    }
-    puts "PMU branch trim pass $pass: $changes changes"
-    if {!$changes} break
-}
+measure_trims
+align_pmu_branches 3
 
 # Clock gates
 # Within a group, every gate but the one whose registers arrive latest gets
@@ -573,89 +266,8 @@ dict for {net gates} $gate_registers {
 }
 puts "gate padding: $pad_count buffers"
 
-# Taps
-# Each pass moves every tap branch to the stage and size that bring the mean
-# of its registers nearest the PMU pins' mean plus the view's insertion, at
-# both scenes. Past its end the line is counted at its mean stage delay, and
-# a move needs a clear gain, so that the passes settle.
-for {set pass 0} {$pass < 8} {incr pass} {
-    update_timing
-    set targets {}
-    foreach scene $scenes {
-        dict set targets $scene [expr {[mean_arrival $pmu_clock_pins $scene] + [dict get $pmu_insertion $scene]}]
-    }
-    set stage_count [llength $delay_nets]
-    set delays {}
-    set step {}
-    foreach scene $scenes {
-        set root_time [rise_arrival clk_root/Y $scene]
-        dict set delays $scene 0 0.0
-        for {set stage 1} {$stage < $stage_count} {incr stage} {
-            dict set delays $scene $stage [expr {[rise_arrival clk_delay_$stage/Y $scene] - $root_time}]
-        }
-        dict set step $scene [expr {[dict get $delays $scene [expr {$stage_count - 1}]] / ($stage_count - 1)}]
-    }
-
-    set changes 0
-    set worst 0.0
-    foreach net $tap_nets branch $tap_branches {
-        set stage [lsearch -exact $delay_nets [[$branch findITerm A] getNet]]
-        set own [[$branch getMaster] getName]
-        set base {}
-        foreach scene $scenes {
-            dict set base $scene [expr {[mean_arrival [dict get $tap_registers $net] $scene] - \
-                [dict get $delays $scene $stage] - [dict get $trim_delays $own $scene]}]
-        }
-        set best [list $stage $own]
-        set best_error [scene_error [dict map {scene time} $base {
-            expr {$time + [dict get $delays $scene $stage] + [dict get $trim_delays $own $scene]}
-        }] $targets]
-        for {set candidate 0} {$candidate < $stage_count + 40} {incr candidate} {
-            foreach cell $trim_cells {
-                set times {}
-                foreach scene $scenes {
-                    if {$candidate < $stage_count} {
-                        set delay [dict get $delays $scene $candidate]
-                    } else {
-                        set delay [expr {[dict get $delays $scene [expr {$stage_count - 1}]] + \
-                            ($candidate - $stage_count + 1) * [dict get $step $scene]}]
-                    }
-                    dict set times $scene [expr {[dict get $base $scene] + $delay + [dict get $trim_delays $cell $scene]}]
-                }
-                set error [scene_error $times $targets]
-                if {$error < $best_error - 2.0} {
-                    set best [list $candidate $cell]
-                    set best_error $error
-                }
-            }
-        }
-        lassign $best new_stage new_cell
-        if {$new_stage != $stage} {
-            while {[llength $delay_nets] <= $new_stage} { add_delay_stage }
-            set input [$branch findITerm A]
-            $input disconnect
-            $input connect [lindex $delay_nets $new_stage]
-            incr changes
-        }
-        if {$new_cell ne $own} {
-            $branch swapMaster [[ord::get_db] findMaster $new_cell]
-            incr changes
-        }
-        set worst [expr {max($worst, $best_error)}]
-    }
-    puts [format "tap alignment pass %d: %d changes, line of %d stages, worst tap error %.1f ps" \
-        $pass $changes [expr {[llength $delay_nets] - 1}] $worst]
-    if {!$changes} break
-}
-
-# Unused end of the line
-while {[llength $delay_nets] > 1} {
-    set net [lindex $delay_nets end]
-    if {[llength [$net getITerms]] > 1} break
-    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
-    odb::dbNet_destroy $net
-    set delay_nets [lrange $delay_nets 0 end-1]
-}
+align_taps 8
+trim_delay_line
 global_connect
 detailed_placement -max_displacement 100
 
@@ -667,44 +279,6 @@ flow_read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# CLOCK FIGURES
-# The PMU's registers are taken at its clock pin plus the view's tree.
-set register_pins [concat {*}[dict values $tap_registers]]
-
-proc clock_figures {path title} {
-    global scenes pmu_clock_pins register_pins pmu_view
-    sta::worst_slack_cmd max
-    set file [open $path a]
-    puts $file "\n$title"
-    foreach scene $scenes {
-        lassign [dict values [dict get $pmu_view $scene]] view_min view_max
-        set pins [lmap pin $pmu_clock_pins { rise_arrival $pin $scene }]
-        set registers [lmap pin $register_pins { rise_arrival $pin $scene }]
-        set pin_low [tcl::mathfunc::min {*}$pins]
-        set pin_high [tcl::mathfunc::max {*}$pins]
-        set register_low [tcl::mathfunc::min {*}$registers]
-        set register_high [tcl::mathfunc::max {*}$registers]
-        set aligned_low [expr {min($register_low, $pin_low + $view_max)}]
-        set aligned_high [expr {max($register_high, $pin_high + $view_max)}]
-        set flat_low [expr {min($register_low, $pin_low + $view_min)}]
-        set flat_high [expr {max($register_high, $pin_high + $view_max)}]
-        set lines [list \
-            [format "%s: clk pin to PMU clock pins          %6.1f to %6.1f ps, skew %5.1f ps" $scene $pin_low $pin_high [expr {$pin_high - $pin_low}]] \
-            [format "%s: PMU view clock tree                %6.1f to %6.1f ps" $scene $view_min $view_max] \
-            [format "%s: clk pin to top registers           %6.1f to %6.1f ps, skew %5.1f ps, mean %.1f ps, %d registers" $scene \
-                $register_low $register_high [expr {$register_high - $register_low}] [mean $registers] [llength $registers]] \
-            [format "%s: PMU means and top registers        %6.1f to %6.1f ps, spread %5.1f ps" $scene $aligned_low $aligned_high [expr {$aligned_high - $aligned_low}]] \
-            [format "%s: clk pin to any register, flat      %6.1f to %6.1f ps, skew %5.1f ps" $scene $flat_low $flat_high [expr {$flat_high - $flat_low}]]]
-        foreach line $lines {
-            puts $line
-            puts $file $line
-        }
-    }
-    close $file
-    foreach scene $scenes {
-        tee -quiet -append -file $path [list report_clock_latency -scenes $scene -include_internal_latency -digits 1]
-    }
-}
 
 proc hold_by_scene {} {
     global scenes
