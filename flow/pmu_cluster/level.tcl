@@ -2,10 +2,12 @@ set build $::env(CLUSTER_BUILD)
 set sdc_file constraints/pmu_cluster.sdc
 set mode_variable CLUSTER_SDC_MODE
 set signal_layers M2-M7
-# The clock-tree stage estimates the trunk on M6. Routed on M4 to M7, the
-# branches to the PMU clock pins read 327 to 372 ps at SS on the global
-# route's estimates (285 to 293 ps on placement estimates; the budget is
-# 300 ps), so the clock keeps to M6 and M7.
+# The clock-tree stage estimates the trunk on M6. On the global route's
+# estimates the top registers read 486.6 to 704.7 ps at SS with the clock on
+# M4 to M7, and 436.8 to 594.3 ps with it on M6 and M7. The router still
+# puts a few trunk legs low where the spine's M6 is full (the first leg to
+# u_pmu7: 160 um of M2, 112 ps), so the PMU clock pins read 279.3 to
+# 374.8 ps (285 to 293 ps on placement estimates).
 set clock_layers M6-M7
 set view_libs [dict create SS [list $::env(PMU_LIB_SS)] FF [list $::env(PMU_LIB_FF)]]
 set max_slew 150
@@ -18,70 +20,38 @@ set route_iterations 30
 set grt_adjustments {M3 0.0 M5 0.0 M7 0.0}
 
 # CLOCK TRUNK ON ROUTED ESTIMATES
-# The clock-tree stage aligns the trunk's taps on placement estimates. On the
-# global route's estimates their mean late arrivals spread from 531 to 659 ps
-# at SS (runs/top_global_route.rst), so this stage aligns the PMU branches
-# and the taps again on the routed estimates, before its repair. Only the
-# delay line's nets and the branches' first buffers change.
+# The clock-tree stage aligns the trunk's taps on placement estimates. The
+# stage reports the clock on the global route's estimates before its repair.
+# Aligning the PMU branches and the taps again on these estimates (commit
+# 1a7bdc5) moved the PMU clock pins from 279.3-374.8 ps to 305.2-389.4 ps at
+# SS and the top registers from 436.8-594.3 ps to 454.1-608.6 ps: the
+# incremental route of the changed nets moved the trunk's legs again, so the
+# alignment is not repeated here.
 proc grt_after_route {} {
     global build
     # The file's variables are global, as in the clock-tree stage.
     uplevel #0 {source flow/pmu_cluster/clock_trunk.tcl}
     clock_view_setup {SS FF}
-    clock_geometry
     clock_trunk_from_db
-    set ::align_parasitics global_routing
     file delete $build/grt_clock.txt
-    clock_figures $build/grt_clock.txt "global route, before the alignment"
-    global_route -start_incremental
-    measure_trims
-    align_pmu_branches 3
-    align_taps 8
-    trim_delay_line
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    clock_figures $build/grt_clock.txt "global route, aligned"
+    clock_figures $build/grt_clock.txt "global route, before repair"
 }
 
 # REPAIR ON ROUTED ESTIMATES
 # repair_design ran for more than two hours on the top's global route
-# without an end and was stopped, so the top repairs setup and hold only;
-# its slews were repaired at placement to max_slew. Hold buffers of both
-# modes share a budget of 9% of the standard-cell area, under the
-# specification's 10%, with the rest left for the routed block.
-set grt_hold_share 9.0
-proc grt_hold {} {
-    global grt_hold_share
-    lassign [flow_hold_share] count hold_area percent
-    set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set block [ord::get_db_block]
-    set small_area [expr {[$block dbuToMicrons [$small getWidth]] * [$block dbuToMicrons [$small getHeight]]}]
-    set cell_area [expr {$percent > 0 ? 100.0 * $hold_area / $percent : 0.0}]
-    set left [expr {int(($grt_hold_share - $percent) / 100.0 * $cell_area / $small_area)}]
-    if {$left <= 0} {
-        puts "hold repair skipped: $percent% of the cell area is in hold buffers"
-        return
-    }
-    set share [expr {100.0 * $left / [llength [$block getInsts]]}]
-    if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent $share} message]} {
-        if {![string match *RSZ-0060* $message]} { error $message }
-        puts "hold repair stopped at the budget of $grt_hold_share% of the cell area"
-    }
-}
-
+# without an end and was stopped, so the top repairs setup only; its slews
+# were repaired at placement to max_slew. The repair runs inside an
+# incremental route, which reroutes the nets it changes: outside one,
+# repair_timing stopped at its first change with EST-0104 (inconsistent
+# parasitics state). Inside one, setup repair took 112 s (-198.9 ps to
+# -18.7 ps), but hold repair (5,022 endpoints, -87.8 ps) gave no line of
+# progress in 13 minutes and was stopped, so hold stays as the clock-tree
+# stage repaired it, and the misses that the routed clock adds are left for
+# a repair on the routed block.
 proc grt_repair {} {
-    global mode_variable sdc_file
     set start [clock seconds]
+    global_route -start_incremental
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
+    global_route -end_incremental
     puts "setup repair: [expr {[clock seconds] - $start}] s"
-    grt_hold
-    puts "hold repair, func: [expr {[clock seconds] - $start}] s"
-    set ::env($mode_variable) shift
-    flow_read_sdc $sdc_file
-    estimate_parasitics -global_routing
-    grt_hold
-    puts "hold repair, shift: [expr {[clock seconds] - $start}] s"
-    set ::env($mode_variable) func
-    flow_read_sdc $sdc_file
 }
