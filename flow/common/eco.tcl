@@ -18,14 +18,18 @@ set kit_vts {LVT SLVT RVT}
 read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 kit_read_corners $view_libs
+
+# EXTRACTED PARASITICS
+# From flow/common/extract.tcl, in a session of its own. They are read before
+# the SDC, whose port budgets count from the mean clock arrival at the time
+# it is read: read first, the SDC took the means without wire parasitics,
+# and the final stage read the PMU's input wr_valid at +3.7 ps where sign-off
+# read -0.002 ps on the same extraction (third routing).
+read_spef -corner SS $build/eco_start.spef
+read_spef -corner FF $build/eco_start.spef
 set ::clock_tree_built 1
 flow_read_sdc $sdc_file
 kit_set_rc
-
-# EXTRACTED PARASITICS
-# From flow/common/extract.tcl, in a session of its own.
-read_spef -corner SS $build/eco_start.spef
-read_spef -corner FF $build/eco_start.spef
 file delete $build/eco_timing.txt
 flow_stage_summary $build/eco_timing.txt "routed, before the repair"
 

@@ -8,8 +8,6 @@ read_db $build/9_eco.odb
 # The repair on the routed block may have swapped cells to SLVT or RVT.
 set kit_vts {LVT SLVT RVT}
 kit_read_corners $view_libs
-set ::clock_tree_built 1
-flow_read_sdc $sdc_file
 
 # HAND-OFF FILES
 # Written before the extraction, which drops the router's patch wires.
@@ -22,6 +20,10 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner SS $build/final.spef
 read_spef -corner FF $build/final.spef
+# The SDC's port budgets count from the mean clock arrival when it is read,
+# so it is read after the parasitics (flow/common/eco.tcl).
+set ::clock_tree_built 1
+flow_read_sdc $sdc_file
 
 # REPORTS
 file delete $build/final_timing.txt
