@@ -102,6 +102,50 @@ for {set round 0} {$round < 10} {incr round} {
     if {!$changes} break
 }
 
+# SLEW
+# Drivers of pins over the slew limit go to their SLVT twins, which drive
+# the same wire harder on the same footprint. A long wire stays as it is: on
+# the PMU's third routing the clock gates' test enables (up to 335 ps at SS,
+# limit 320 ps) are within reach of a swap, the NAND2 inputs behind routed
+# detours of about 200 um (up to 495 ps) are not.
+proc eco_find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+proc eco_slew_drivers {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name term_name]} continue
+        set inst [eco_find_inst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for a slew violation"
+        }
+        set net [[$inst findITerm $term_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+set slew_swaps 0
+foreach inst [eco_slew_drivers] {
+    set twin [eco_twin [$inst getMaster]]
+    if {$twin eq "NULL"} continue
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $twin
+    incr slew_swaps
+}
+puts "eco: $slew_swaps drivers of slew violations to SLVT"
+
 # The functional mode is judged in the state the stage started in. A mode
 # read after another in one session gave other slacks than a fresh session
 # (on the PMU: shift setup -954 ps against +9,053 ps, and func hold -1.8 ps
