@@ -901,3 +901,24 @@ The cluster has 8 x 8 + 15 + 1 = 80 scan inputs and outputs. The chains of
 the PMU. In ``shift`` mode ``scan_en`` is 1. Every clock gate has its test
 enable on ``scan_en``, so all gates are open while shifting. A load of the
 longest chain takes about 7.5 us at 100 MHz.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b2b38c9, from which both levels are built.
+From then on a change to rtl/ needs a reason from a report, a review or a
+failing test, and its commit gives that reason.
+
+The outlines measured at the floorplan stage (floorplan.rpt of each level):
+
+================ ==========================================================
+level            outline
+================ ==========================================================
+PMU              130.518 x 132.030 um (the plan's 125 x 125 um grew with
+                 the first synthesis's cell count)
+top              L of 742.500 x 371.520 um, notch from x 495.018 um and
+                 y 185.760 um; 227,480 um2 of core, head column 45.360 um,
+                 channels 9.882 um, spine 50.220 um under the notch and
+                 102.870 um west of it
+================ ==========================================================

@@ -99,3 +99,49 @@ mutants pass. Figures (runs/signoff.csv): setup -0.002 ps, hold +4.6 ps,
 24,934 timed endpoints, power 39.4 mW, wire length 388,829 um, cell area
 5,343 um2. The scan shift check passes through all 8 chains of the routed
 netlist (``scripts/scan_shift.sh pmu``).
+
+Fourth whole runs
+-----------------
+
+The same routed block (third routing, 8_fix.odb of the hand-run reroute),
+with the repair, final stage, views and GDS run again by hand at 8 threads
+with the stages of this session:
+
+- commit 63cd289: the routed stages read the parasitics before the SDC.
+  The SDC's port budgets count from the mean clock arrival when it is
+  read; read first, it took the means without wire parasitics, which is
+  why the repair read +15.8 ps and the final stage +3.7 ps on ``wr_valid``
+  where sign-off read -0.002 ps. Both stages now read +12.2 ps, and the
+  repair put 220 cells on SLVT and 26 on RVT (one RVT swap went back for
+  the setup margin).
+- commit aa17ccd: the repair also moves the drivers of pins over the slew
+  limit to their SLVT twins (4 drivers).
+
+``signoff run signoff/pmu.toml -j 8 --record`` after the first change gave
+``SIGNOFF FAIL``: slack passed on every item (setup +12.1 ps at SS) and
+failed only because its pending row had nothing left to cover; the row
+was removed. The run after the second change gave ``SIGNOFF OPEN``: 26
+checks pass and electrical stays open.
+
+=========== ===================================================================
+check       what is left
+=========== ===================================================================
+electrical  8 pins over 320 ps at SS, TT and FF: the B inputs of eight NAND2
+            cells behind four OA21x2 nets (``_08328_``, ``_07988_``,
+            ``_07529_``, ``_08396_``). Each driver sits at x 11 um and its
+            loads at x 76 to 80 um, across the register files, and the
+            routes go round them (``_08328_``: 214 um, 7.1 kOhm, 42.6 fF);
+            397 to 495 ps at SS with the drivers on SLVT. The 13 clock-gate
+            test enables and 4 other pins of the third runs are under the
+            limit.
+=========== ===================================================================
+
+Figures (runs/signoff.csv): setup +12.1 ps, hold +4.6 ps, 24,934 timed
+endpoints, power 39.4 mW, wire length 388,829 um, cell area 5,343 um2.
+The scan shift check passes through all 8 chains of this final netlist
+(``scripts/scan_shift.sh pmu``).
+
+A fourth routing by ``make`` (global route at commit 42ee63c: -29.1 ps
+after repair, as in the third) was stopped in the 21st iteration of its
+detailed route, with 41 violations left, together with the top's route
+beside it; it gave no database.

@@ -41,6 +41,10 @@ cluster, gate taps     bee0f0c global route \-         \-           \-       \- 
 cluster, vertical 0    f6cffa4 global route -167.9     -4,588.5     -170.9   0        \-    before repair, repair stopped
 pmu, gates of 12       3dbeeee routed       -56.2      -279.9       +3.6     0        7     125 min at 8 threads
 pmu, reroute, margin   a4e20a8 repaired     +3.7       0            +4.6     0        0     220 SLVT, 45 RVT; by hand, 4 threads
+cluster, clock report  6653eac global route -198.9     -4,917.9     -87.8    0        \-    before repair; clock on M6, M7
+cluster, setup repair  6653eac global route -51.8      -218.8       -87.0    0        \-    54.8%, no hold repair
+cluster, route started 6653eac routed       \-         \-           \-       0        \-    stopped in its first iteration
+pmu, SDC after SPEF    63cd289 repaired     +12.2      0            +4.6     0        0     220 SLVT, 26 RVT; by hand, 8 threads
 ====================== ======= ============ ========== ============ ======== ======== ===== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

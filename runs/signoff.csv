@@ -9,7 +9,7 @@ pmu,exceptions,2
 pmu,hold_slack_ns,0.004561
 pmu,period_ns,1
 pmu,power_mw,39.3737
-pmu,setup_slack_ns,-2e-06
+pmu,setup_slack_ns,0.012139
 pmu,synth_cells,27892
 pmu,timed_endpoints,24934
 pmu,wire_length_um,388829

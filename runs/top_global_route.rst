@@ -168,3 +168,93 @@ path, 532 to 628 ps. The hold misses at global route follow from it. The
 branches' wire does not lie on M6 alone once routed, so the wire-matching
 and the alignment do not hold; the next step is to keep the trunk and
 branches on M6 and M7, or to align the taps again on routed estimates.
+
+Clock on routed estimates, and the repair
+-----------------------------------------
+
+The clock-tree database of these runs is that of bee0f0c, built again at
+commit 42ee63c, where the trunk's procedures moved to
+flow/pmu_cluster/clock_trunk.tcl so that the global-route stage can use
+them; the rebuilt database is byte-identical to the earlier one. Figures
+below are rising clk arrivals (mean of early and late) on the global
+route's estimates, from the stage's report build/pmu_cluster/grt_clock.txt:
+
+============================== ================ ================== ===========
+clock on                       PMU clock pins   top registers      flat skew
+============================== ================ ================== ===========
+placement estimates (CTS)      284.9 to 292.7   437.8 to 502.0     72.9
+M4 to M7, routed estimates     327.3 to 372.1   486.6 to 704.7     233.3
+M6 and M7, routed estimates    279.3 to 374.8   436.8 to 594.3     170.9
+M6 and M7, aligned again       305.2 to 389.4   454.1 to 608.6     159.4
+============================== ================ ================== ===========
+
+All at SS, in ps. The router does not keep every trunk leg on the clock's
+layers: the first leg to ``u_pmu7`` (180 um from the root along the
+spine's south edge) got 160 um of M2 and took 112 ps of wire delay, while
+the legs of the same length to ``u_pmu0`` and ``u_pmu3`` stayed on M6 and
+M7 and took 33 ps. The spine's M6 is where the switch's write and read
+buses run. The stage of commit 1a7bdc5 aligned the PMU branches (towards
+the latest pin) and the taps again on these estimates; the incremental
+route of the changed nets then moved the legs again, and the last row
+shows what was left. The stage now only reports the clock at this point
+(commit 6653eac).
+
+Repair. repair_timing after an incremental route had ended stopped at its
+first change with ``EST-0104`` (inconsistent parasitics state). Inside an
+incremental route, setup repair took 133 s and went from -198.9 ps to
+-18.7 ps at its end; after legalization and the incremental route of the
+changes the stage read -51.8 ps (``u_switch/wr_bus0_data[171]`` to
+``u_slice4/pmu_wr_data[171]``, a write bus bit crossing to the east
+slice). Hold repair inside an incremental route (5,022 endpoints, -87.8
+ps, mostly scan hops between the switch's read FIFO entries) gave no line
+of progress in 13 minutes and was stopped, so the stage repairs setup only.
+
+Stage of commit 6653eac (clock on M6 and M7, 7 min 46 s of global route,
+no overflow):
+
+=============================== ========== ============ ============ ===========
+point                           setup WNS  setup TNS    hold WNS     instances
+=============================== ========== ============ ============ ===========
+before repair                   -198.9     -4,917.9     -87.8        85,291
+setup repaired, legalized       -51.8      -218.8       -87.0        85,363
+=============================== ========== ============ ============ ===========
+
+11,588 hold buffers (7.4% of cell area) came from the clock-tree stage.
+Utilization of the L is 54.8%.
+
+The spine's M6 by height. The M6 guides of that global route between x 330
+and 450 um, summed in 5 um bands of y: 4,600 to 5,400 um in each band from
+y 135 to 170 um (the south slices and the buses along the south arm's port
+edge, where the root and the first legs ran), 200 to 600 um from 175 to 200
+um, and 500 to 3,800 um from 200 to 240 um. A trial moved the root to the
+middle of the spine (y 187 um) and kept every branch point within 12 um of
+it (clock-tree stage and global route by hand on the same placement; not
+committed):
+
+============================== ================ ================== ===========
+root                           PMU clock pins   top registers      flat skew
+============================== ================ ================== ===========
+spine's south edge, placement  284.9 to 292.7   437.8 to 502.0     72.9
+spine's middle, placement      330.3 to 338.5   478.1 to 547.4     73.0
+spine's south edge, routed     279.3 to 374.8   436.8 to 594.3     170.9
+spine's middle, routed         322.9 to 405.1   492.6 to 614.9     148.0
+============================== ================ ================== ===========
+
+SS, ps. The longer trunk (49 um more to the root, and branches matched to
+398 um instead of 350 um) put the PMU pins over their 300 ps budget already
+on placement estimates, and once routed the pins still spread by 82 ps.
+The stage keeps the root at the south edge. What the trunk needs is room
+on M6 and M7 that the signal nets cannot take, or legs short enough that
+the layer they land on matters less.
+
+Detailed route started
+----------------------
+
+The stage's route (flow/common/route.tcl, 8 threads, beside the PMU's
+route on 8 more) was started on the global route of commit 6653eac. Pin
+access and track assignment took about 5 minutes; the first iteration
+reached 10% after 5 min 19 s (18,808 violations so far) and 20% after
+7 min 14 s (27,968), at 16.6 GB. It was stopped there, since at that pace
+its 30 iterations and the later stages could not end within the session;
+the PMU's first iteration took 10 minutes and all 30 took 125 minutes. The
+route gave no figure.
