@@ -247,6 +247,31 @@ The stage keeps the root at the south edge. What the trunk needs is room
 on M6 and M7 that the signal nets cannot take, or legs short enough that
 the layer they land on matters less.
 
+Two more trials cut the trunk's legs short, with a buffer at most every
+60 um (then 80 um, leaving out points over a macro) along both legs of
+every branch, the first leg in y first and the second in x first
+(clock-tree stage and global route by hand on the same placement; not
+committed):
+
+============================== ================ ================== ===========
+legs                           PMU clock pins   top registers      flat skew
+============================== ================ ================== ===========
+two per branch, routed         279.3 to 374.8   436.8 to 594.3     170.9
+60 um, placement               327.9 to 335.3   481.0 to 535.2     \-
+60 um, routed                  327.1 to 353.6   490.8 to 731.2     260.0
+80 um, placement               307.9 to 327.1   464.0 to 519.1     \-
+80 um, routed                  308.7 to 372.2   473.8 to 684.0     231.2
+============================== ================ ================== ===========
+
+SS, ps. With 60 um legs the PMU branches, which run inside the spine,
+held together once routed (26.4 ps apart, against 95.5 ps), but the extra
+buffers put them over their 300 ps budget, and the branches to the top
+registers, whose buffers sit among the slices and FIFOs, spread far more
+than before; hold before repair went from -87.8 ps to -190.1 ps. Neither
+was kept. Short nets between buffers that stand where M6 is full are laid
+low as well, so buffering alone does not keep the trunk off the low
+layers.
+
 Detailed route started
 ----------------------
 

@@ -46,9 +46,9 @@ to -51.8 ps). On the global route's estimates the clock spreads: the
 router lays some trunk legs on M2 where the spine's M6 is full, so the
 PMU clock pins read 279.3 to 374.8 ps at SS (budget 300 ps) and the flat
 skew is 170.9 ps. Hold stays at -87.0 ps, with no hold repair at that
-stage. Aligning the taps again on those estimates, and a root in the
-middle of the spine, did not hold once the legs were routed again
-(runs/top_global_route.rst). The top's detailed route was started and
+stage. Aligning the taps again on those estimates, a root in the middle
+of the spine, and legs cut short by more buffers did not hold once the
+legs were routed (runs/top_global_route.rst). The top's detailed route was started and
 stopped in its first iteration; the top has no GDS and no sign-off run,
 and flat timing waits for it. PMU figures come from the runs named above,
 top figures from commit 6653eac unless the table names another, and
