@@ -140,10 +140,23 @@ proc grt_before_write {} {
 # progress in 13 minutes and was stopped, so hold stays as the clock-tree
 # stage repaired it, and the misses that the routed clock adds are left for
 # a repair on the routed block.
+#
+# On the placement with the partial blockage the full route needs two of its
+# overflow iterations and leaves gcells at capacity, and the incremental
+# route of the repair's changes (28 resized cells, 4 buffers) then stopped
+# the stage with congestion (GRT-0116): it reroutes only the changed nets.
+# Allowed to end congested, it wrote no congestion report, so its overflow
+# is not known. So the repaired cells are legalized inside the incremental
+# route, which may end congested, and then every net is routed again with
+# the overflow iterations, which stop the stage if they cannot clear it. The
+# stage's own legalization that follows then has nothing left to move.
 proc grt_repair {} {
+    global build
     set start [clock seconds]
     global_route -start_incremental
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
-    global_route -end_incremental
-    puts "setup repair: [expr {[clock seconds] - $start}] s"
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
+    puts "setup repair: [expr {[clock seconds] - $start}] s, every net routed again after it"
 }
