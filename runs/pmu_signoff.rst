@@ -252,3 +252,41 @@ to RVT, hold +5.3 ps); and its repair that routes again found three of
 the same nets and one more (``net13080``, six inputs behind a 236 um
 path), started its route at 1,243 violations and had 96 left after eleven
 iterations, when it was stopped at the end of the session.
+
+Fifth routing by ``make``, to GDS
+---------------------------------
+
+``make pmu-gds pmu-views`` at commit fddad94 (8 threads) took the fifth
+routing on from the repair on the routed block: the repair that routes
+again put its four repeaters (``_07529_``, ``_08396_``, ``net13080``,
+``_08328_``), and its detailed route went from 1,243 violations through
+396, 154 and 108 to 4, where it stayed from the 22nd to the 30th
+iteration (about 40 minutes). The final stage read setup +4.4 ps and hold
++5.4 ps. The four violations lie in one spot of 3 by 5 um (x 47.9 to
+49.2 um, y 52.4 to 56.7 um), among OAI22 and OR4 cells of the read
+crossbar's multiplexers packed in every row: two shorts on M2 between
+signal nets and two M3 spacing violations to a VDD shape at x 49.14 um.
+
+``signoff run signoff/pmu.toml -j 6`` on that final database (not
+recorded):
+
+=========== ======= ====================================================
+check       result  figure
+=========== ======= ====================================================
+slack       PASS    setup +4.3 ps, hold +5.4 ps
+routing     FAIL    the four router violations above
+lvs         FAIL    the two M2 shorts (``_13988_`` to ``_16281_``,
+                    ``_16300_`` to ``_16467_``)
+clocks      FAIL    clock slew 69.3 ps at TT (limit 60 ps) at 9 of 4,640
+                    clock pins, all on ``u_rd_xbar.index_clock``, the
+                    gated clock of the read crossbar's bank registers,
+                    which its clock gate drives without a tree
+all others  PASS    25 checks passed, drc and ir among them
+=========== ======= ====================================================
+
+A probe rerouted the nets of the four violations and of every cell within
+1 um of them (216 nets, by hand, 6 threads): 4,846, 2,304 and 1,903
+violations after three iterations, and it was stopped. The third routing,
+signed off above, passed clocks with the same clock-tree stage; what
+differs on ``u_rd_xbar.index_clock`` between the two routings was not
+read.

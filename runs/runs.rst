@@ -52,6 +52,12 @@ cluster, blockage 45%  8dde7c8 placement    -16.6      -25.9        -8.8     \- 
 pmu, fifth routing     94f0b4b routed       \-         \-           \-       0        22     136 min at 8 threads, by make
 pmu, third, eco route  94f0b4b repaired     +12.3      0            +4.7     0        0      by hand; sign-off PASS, 28 checks
 pmu, fifth, repaired   94f0b4b repaired     +4.4       0            +5.3     0        7      by make; route again stopped at 96
+pmu, fifth, rerouted   fddad94 final        +4.4       0            +5.4     0        4      by make; sign-off FAIL: routing, lvs, clocks
+cluster, second views  fddad94 global route -59.2      -722.1       -96.5    0        \-     after setup repair and full reroute
+cluster, second views  fddad94 routed       \-         \-           \-       0        62,103 after iteration 0 (22 min); stopped
+cluster, fifth views   fddad94 placement    -13.2      -13.9        -15.8    \-       \-     L 65.2%; by make
+cluster, fifth views   fddad94 clock tree   -26.2      -82.5        -8.2     \-       \-     11,660 hold buffers, 7.43%
+cluster, fifth views   fddad94 global route -75.1      -273.6       -123.9   0        \-     after setup repair, full route clock
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
