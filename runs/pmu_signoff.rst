@@ -265,7 +265,15 @@ iteration (about 40 minutes). The final stage read setup +4.4 ps and hold
 +5.4 ps. The four violations lie in one spot of 3 by 5 um (x 47.9 to
 49.2 um, y 52.4 to 56.7 um), among OAI22 and OR4 cells of the read
 crossbar's multiplexers packed in every row: two shorts on M2 between
-signal nets and two M3 spacing violations to a VDD shape at x 49.14 um.
+signal nets and two M3 spacing violations to VDD at x 49.14 um. That VDD
+is the M3 landing of the via stacks from the M2 rails up to the M5 strap
+at x 49.03 to 49.15 um, one in each row. The detailed routes of the
+third and fifth routings left 7 and 22 violations, all but two of them
+in the same place (x 43 to 50 um, y 49 to 61 um), with 3 and 4 M3
+spacings to VDD at x 49.14 um. In 5 um
+bins the spot holds 46 to 51% cell area and 532 to 573 pins, against up
+to 99% and 736 pins along the port edge, so it is the via stacks beside
+dense pins, not the cell density, that the router does not solve.
 
 ``signoff run signoff/pmu.toml -j 6`` on that final database (not
 recorded):

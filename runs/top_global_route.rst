@@ -416,3 +416,40 @@ the blockage; run by ``make PMU_VIEWS=build/pmu_v2 top-place`` at commit
 runs/pmu_cluster_place.png. Its effect on the detailed route is not
 measured yet. The
 route must also run with more threads than 8.
+
+Global route of the spread placement
+------------------------------------
+
+On the placement with the partial blockage (commit 01ebb3f, views of the
+PMU's second routing) the stage stopped in its setup repair with
+GRT-0116: the full route had needed two of its overflow iterations and
+left gcells at capacity, and the incremental route of the repair's
+changes (28 resized cells, 4 buffers) reroutes only the changed nets.
+Allowed to end congested, that incremental route writes no congestion
+report, so its overflow is not known. The stage now legalizes the
+repaired cells inside the incremental route, lets it end congested, and
+then routes every net again with the overflow iterations, which stop the
+stage if they cannot clear it (commit fddad94). Both runs below ended
+with no overflow.
+
+====================== ============ ========== =========== ==============
+``make`` at fddad94    setup WNS    TNS        hold        PMU clock pins
+====================== ============ ========== =========== ==============
+second routing's views -59.2        -722.1     -96.5       275.9 - 293.3
+fifth routing's views  -75.1        -273.6     -123.9      275.7 - 293.8
+====================== ============ ========== =========== ==============
+
+ps at SS, after the repair, on the full route's clock; the last column
+is the clock nets routed alone, at SS, whose guides the detailed router
+gets (2,432 and 2,435 clock nets; the rest keep the full route's). The
+flat skew of the clock nets routed alone is 99.3 ps at SS and 55.9 ps at
+FF on the second routing's views, 82.4 ps and 49.4 ps on the fifth's.
+The top's clock tree on the fifth routing's views read -26.2 ps of setup
+and -5.9 ps (SS) and -8.2 ps (FF) of hold, with 11,660 hold buffers
+(7.43% of the cell area); placed, -13.2 ps.
+
+The detailed route on the second routing's views had 62,103 violations
+after its first iteration (22 minutes at 8 threads), against 116,836
+(46 minutes) on the placement without the blockage. It was stopped in its
+second iteration, when the fifth routing's views of the PMU were ready,
+and the top was built again on them from synthesis.
