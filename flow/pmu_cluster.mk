@@ -109,7 +109,8 @@ top-place: $(CLUSTER_BUILD)/5_place.odb
 # CLOCK TREE
 $(CLUSTER_BUILD)/stamps/cts: $(CLUSTER_BUILD)/5_place.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_SCRIPTS) $(CLUSTER_FLOW)/cts.tcl \
-		$(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
+		$(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_FLOW)/scan_reorder.tcl $(CLUSTER_ROOT)/flow/common/scan_insert.tcl \
+		$(CLUSTER_BUILD)/scan_chains.txt $(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS))
 
 $(CLUSTER_BUILD)/6_cts.odb: $(CLUSTER_BUILD)/stamps/cts
 	@mkdir -p $(CLUSTER_BUILD)/logs

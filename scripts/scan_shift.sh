@@ -12,7 +12,7 @@ models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 pmu_netlist=${SCAN_PMU_NETLIST:-build/pmu/final.v}
 top_netlist=${SCAN_TOP_NETLIST:-build/pmu_cluster/final.v}
 pmu_chains=${SCAN_PMU_CHAINS:-build/pmu/scan_chains.txt}
-top_chains=${SCAN_TOP_CHAINS:-build/pmu_cluster/scan_chains.txt}
+top_chains=${SCAN_TOP_CHAINS:-build/pmu_cluster/scan_chains_cts.txt}
 export TMPDIR=/tmp
 
 fail() {

@@ -170,6 +170,10 @@ proc fix_at {inst xy} {
 }
 
 # TREE CELLS
+# A net never takes the name of an instance: the netlist would not be legal
+# Verilog (the scan shift check did not compile the clock-tree netlist while
+# the trunk's buffers and their output nets shared names), so the trunk's
+# nets that follow a buffer's name end in _net.
 proc clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -188,8 +192,8 @@ proc clock_buffer {name master xy input output} {
 proc clock_branch {name net source target length last_master} {
     global branch_cell
     set middle [branch_point $source $target $length]
-    set first_net [clock_net ${name}_a]
-    set second_net [clock_net ${name}_b]
+    set first_net [clock_net ${name}_a_net]
+    set second_net [clock_net ${name}_b_net]
     set end_net [clock_net $name]
     clock_buffer ${name}_a $branch_cell $source $net $first_net
     clock_buffer ${name}_b $branch_cell $middle $first_net $second_net
@@ -281,7 +285,7 @@ proc clock_tap_registers {} {
 proc add_delay_stage {} {
     global delay_nets delay_cell root_xy
     set stage [llength $delay_nets]
-    set net [clock_net clk_delay_$stage]
+    set net [clock_net clk_delay_${stage}_net]
     clock_buffer clk_delay_$stage $delay_cell $root_xy [lindex $delay_nets end] $net
     lappend delay_nets $net
 }
@@ -456,9 +460,9 @@ proc clock_trunk_from_db {} {
         lappend tap_nets clk_tap_$index
         lappend tap_branches [$block findInst clk_tap_${index}_a]
     }
-    set delay_nets [list [$block findNet clk_root]]
-    for {set stage 1} {[$block findNet clk_delay_$stage] ne "NULL"} {incr stage} {
-        lappend delay_nets [$block findNet clk_delay_$stage]
+    set delay_nets [list [$block findNet clk_root_net]]
+    for {set stage 1} {[$block findNet clk_delay_${stage}_net] ne "NULL"} {incr stage} {
+        lappend delay_nets [$block findNet clk_delay_${stage}_net]
     }
     set root_xy [box_centre [[$block findInst clk_root] getBBox]]
     set pmu_clock_pins {}

@@ -51,11 +51,11 @@ set net $port_net
 for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set xy [list [lindex $root_xy 0] [expr {[lindex $trunk_xy 1] + $fraction * ([lindex $root_xy 1] - [lindex $trunk_xy 1])}]]
-    set next [clock_net clk_trunk_$stage]
+    set next [clock_net clk_trunk_${stage}_net]
     clock_buffer clk_trunk_$stage $branch_cell $xy $net $next
     set net $next
 }
-set root_net [clock_net clk_root]
+set root_net [clock_net clk_root_net]
 clock_buffer clk_root $root_cell $root_xy $net $root_net
 
 # PMU BRANCHES
@@ -256,7 +256,7 @@ dict for {net gates} $gate_registers {
         set input [$clock getNet]
         $clock disconnect
         for {set i 0} {$i < $best} {incr i} {
-            set output [clock_net clk_pad_$pad_count]
+            set output [clock_net clk_pad_${pad_count}_net]
             clock_buffer clk_pad_$pad_count $delay_cell [box_centre [$gate getBBox]] $input $output
             set input $output
             incr pad_count
@@ -270,6 +270,14 @@ align_taps 8
 trim_delay_line
 global_connect
 detailed_placement -max_displacement 100
+
+# SCAN CHAIN ORDER
+# The chains are ordered again on the built tree, so that their links stay
+# within clock leaves where they can (flow/pmu_cluster/scan_reorder.tcl).
+# The new list replaces the placement's for every later use.
+source flow/common/scan_insert.tcl
+source [file join [file dirname [info script]] scan_reorder.tcl]
+scan_reorder $build/scan_chains.txt $build/scan_chains_cts.txt {*_sync/meta*}
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean register arrival, which exists only
