@@ -135,3 +135,49 @@ the scan chains: of the 9,484 non-buffer loads of the hold buffers in
 the run on the earlier placement, 5,254 were scan inputs of the read
 FIFO entries, 1,024 the write FIFO entries' data inputs from the stream
 ports and 512 the stream ports' input buffers.
+
+Scan chains ordered on the tree
+-------------------------------
+
+The top's clock-tree stage on the fifth routing's views (commit fddad94,
+by ``make``) inserted 11,660 hold buffers (7.43% of cell area, the budget
+of 8% spent) and still read hold at -5.9 ps (SS) and -8.2 ps (FF). Of
+the 11,642 hold buffers on its database, 8,843 end at a scan input
+(followed forward through further hold buffers; 534 end at a data input,
+the rest at buffers or several loads). The chains come from placement,
+stitched by location in stripes before the tree exists: 11,535 of their
+links joined registers on different clock leaves, and the 15 chains on
+``clk`` held 87.8 mm of wire (straight links between the registers). A link between leaves loses the common-path credit
+below the point where the two clocks part, and with 5% derates the SI
+hold of a link within one leaf (about 30 ps of clock-to-QN at FF against
+8 ps of uncertainty and the 10 ps repair margin) holds where a link
+between leaves does not. Of the densest 10 um bins of the spine (x 90
+to 140 um, y 150 to 160 um, 70 to 84% cell area after the tree), the two
+read at x 100 and 130 um held 117 and 132 hold buffers.
+
+The stage now orders each chain again once the tree is built
+(flow/pmu_cluster/scan_reorder.tcl): each chain keeps its registers,
+ports and its first and last registers, and the rest follow leaf by
+leaf, nearest first, with repeaters on any link longer than 60 um. A
+first version that started each chain at its scan-in buffer lost the
+repair buffers that placement had put on the way to the first register
+(-73.2 ps of setup on that link in the functional mode), hence the kept
+ends. The stage's netlist did not compile in the scan shift check, since
+the trunk's buffers and their output nets shared names; the nets now end
+in ``_net``.
+
+On the same placement (by hand, 1 thread, scratch folder):
+
+============================== ================ ====================
+clock-tree stage               before           chains ordered
+============================== ================ ====================
+links between clock leaves     11,535           2,915
+chain wire (straight links)    87.8 mm          44.2 mm
+hold endpoints before repair   9,138            3,847
+hold buffers                   11,660 (7.43%)   6,541 (4.31%)
+setup WNS, TNS                 -26.2, -82.5 ps  -0.3, -0.3 ps
+hold WNS, SS and FF            -5.9, -8.2 ps    +10.1, +9.9 ps
+============================== ================ ====================
+
+The ordering removed 6 buffers of old links left without a load and
+added 26 repeaters.

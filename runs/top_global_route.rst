@@ -453,3 +453,28 @@ after its first iteration (22 minutes at 8 threads), against 116,836
 (46 minutes) on the placement without the blockage. It was stopped in its
 second iteration, when the fifth routing's views of the PMU were ready,
 and the top was built again on them from synthesis.
+
+On the fifth routing's views, ``make top-route`` (commit fddad94, 8
+threads) had 63,294, 24,601, 22,637, 11,512, 9,549, 8,775 and 8,267
+violations after its first seven iterations (21.8, 22.8, 15.4, 14.7,
+9.6, 9.1 and 8.6 minutes), falling by 6 to 8% an iteration where the
+PMU's route fell by 20 to 30%, and it was stopped. A probe on the same
+database at 14 threads, with a report after each iteration, gave the
+same counts for the first two iterations. After the second, 10,077 of
+the 24,601 violations lay in two 25 um bins (x 100 to 150 um, y 150 to
+175 um), the switch's read side, and 5,897 named VDD or VSS; by kind,
+end-of-line keep-outs 9,084, shorts 8,176, metal spacing 2,915; by
+layer, M3 9,807, M2 6,336, M4 4,323. In that row the clock-tree stage
+had filled the blockage's room again: after the tree, the 10 um bins
+from x 90 to 140 um at y 150 um held 70 to 84% cell area, and in the
+two read at x 100 and 130 um, 117 and 132 cells were hold buffers
+(top_clock_tree.rst, scan chains ordered on the tree).
+
+With the scan chains ordered on the tree (commit 3c2089c, ``make
+top-grt``), the global route ended with no overflow and 18.75% of the
+tracks in use (19.48% before); after its setup repair it read -59.0 ps,
+TNS -739.1 ps and hold -102.9 ps on the full route's clock, and the clock
+nets routed alone read 275.7 to 293.8 ps at the PMU pins and 82.4 ps of
+flat skew at SS (49.4 ps at FF). A probe of the detailed route on that
+database (14 threads, by hand) had 56,318 violations after its first
+iteration, against 63,294 before.

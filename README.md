@@ -36,32 +36,39 @@ route round the register files, routed them again to no violation, and
 setup stayed at +12.3 ps, hold at +4.7 ps. The scan shift passes through
 all 8 chains of that final netlist.
 
-A fifth routing of the PMU by `make` (commit 94f0b4b, 8 threads) routed
-in 136 minutes to 22 violations; the reroute of the router's last
-violations left 7, the repair on the routed block took setup from -70.3
-ps to +4.4 ps, and the repair that routes again started from 1,243
-violations and was not finished in this session. The next `make` takes
-it from there.
+The fifth routing of the PMU, built by `make` to GDS and views (commit
+fddad94), does not pass: `signoff run signoff/pmu.toml` fails routing and
+lvs on 4 router violations in one spot of the read crossbar, beside the
+M2-to-M5 via stacks of the strap at x 49 um (two of them M2 shorts), and
+clocks on 69.3 ps of clock slew at TT (limit 60 ps) at 9 clock pins of
+`u_rd_xbar.index_clock`; setup is +4.3 ps, hold +5.4 ps, and the 25
+other checks pass (runs/pmu_signoff.rst, pending rows in
+signoff/pending). The recorded sign-off figures in runs/signoff.csv are
+still the third routing's.
 
-Top, on the views of the PMU's second routing (`make
-PMU_VIEWS=build/pmu_v2`): the global-route stage now routes the clock
-nets alone first and gives them those guides for the detailed route
-(commit 272989f). On the stored guides the PMU clock pins read 278.0 to
-296.2 ps at SS (budget 300 ps) and the flat skew is 83.8 ps at SS and
-69.9 ps at FF, against 279.3 to 374.8 ps and 170.9 ps when the clock was
-routed with every net. Setup reads -89.3 ps and hold -47.4 ps there,
-nearly all hold misses on scan inputs, which the repair that routes
-again now mends with delay cells. The detailed route does not converge:
-a probe had 116,836 violations after its first iteration and 79,460
-after its second (46 and 33 minutes at 8 threads), nearly all in the
-spine's row from x 75 to 200 um and y 150 to 175 um, where placement
-packed the switch, token router and configuration bus at 60 to 100% cell
-density. The placement stage now spreads that row with a partial
-blockage during global placement (placed setup -66.2 ps to -16.6 ps on
-a trial; commit 8dde7c8). The top has no detailed route, GDS or sign-off
-run, and flat timing waits for it (runs/top_global_route.rst). Figures
-come from the runs named here and in the table, and runs/runs.rst lists
-the runs.
+Top, built by `make` on the fifth routing's PMU views: the global-route
+stage routes the clock nets alone first and gives them those guides for
+the detailed route (commit 272989f), and now routes every net again
+after its setup repair (commit fddad94), since the repair's incremental
+route stopped with congestion on the spread placement. The detailed
+route did not converge: 8,267 violations after seven iterations, falling
+6 to 8% an iteration, most of them in the switch's read side, where the
+clock-tree stage had filled the placement's blockage again with hold
+buffers. 8,843 of its 11,642 hold buffers served scan inputs, since the
+chains, stitched at placement, crossed clock leaves at 11,535 links. The
+clock-tree stage now orders the chains again on the built tree, leaf by
+leaf (commit 3c2089c): 2,915 links between leaves, chain wire 87.8 to
+44.2 mm, hold buffers 11,660 (7.43%) to 6,541 (4.31%), and the stage
+reads setup -0.3 ps and hold +10.1 ps (SS) and +9.9 ps (FF), against
+-26.2 ps and -8.2 ps before; the scan shift passes all 80 chains on that
+netlist. The global route after it has no overflow; the clock nets routed
+alone read 275.7 to 293.8 ps at the PMU pins (budget 300 ps) and 82.4 ps
+of flat skew at SS, 49.4 ps at FF. A probe of its detailed route (14
+threads) had 56,318 violations after the first iteration, against 63,294
+before the chains were ordered. The top has no
+detailed route, GDS or sign-off run, and flat timing waits for it
+(runs/top_clock_tree.rst, runs/top_global_route.rst). Figures come from
+the runs named here and in the table, and runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -70,30 +77,33 @@ the runs.
 | 28,000 cells per partition (planned) | 27,892 after synthesis; 35,023 routed in the second routing (fill, decap and taps aside) | runs/pmu_first_synthesis.rst, runs/pmu_routing.rst |
 | 16,000 cells at the top (planned) | 42,934 after synthesis, PMUs as black boxes (the two read FIFOs hold 6,144 flops) | runs/pmu_first_synthesis.rst |
 | 53% utilization in the partition | 51.4% placed, 58.2% routed in the third routing (130.5 x 132.0 um) | runs/pmu_routing.rst |
-| setup at SS with OCV, 1.0 GHz, partition | +12.6 ps at sign-off (third routing, repaired by hand with the committed stages); +4.4 ps after the repair of the fifth routing by `make` (-70.3 ps before) | sign-off slack, runs/pmu_signoff.rst |
+| setup at SS with OCV, 1.0 GHz, partition | +12.6 ps at sign-off (third routing, repaired by hand with the committed stages); +4.3 ps at sign-off of the fifth routing by `make` (commit fddad94) | sign-off slack, runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +4.7 ps (sign-off, all corners and modes) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (third routing); top: a probe of the detailed route left 79,460 violations after two iterations (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
-| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clocks and electrical pass, after a buffer on each of the four nets routed round the register files (up to 495 ps before) | runs/pmu_signoff.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (third routing); the fifth routing by `make` ends with 4 router violations, two of them M2 shorts (routing and lvs fail; open); top: not routed, the detailed route of commit fddad94 stopped at 8,267 violations after seven iterations (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
+| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clocks and electrical pass in the third routing, after a buffer on each of the four nets routed round the register files (up to 495 ps before); the fifth routing by `make` reads 69.3 ps of clock slew at 9 pins of `u_rd_xbar.index_clock` (open) | runs/pmu_signoff.rst |
 | IR drop 3% (PMU share 1%) | PMU: passed (static, supplies on the 75 M6 pin shapes each) | sign-off ir |
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage top 99.38%/99.42%, PMU 100%/100%) | runs/pmu_signoff.rst |
-| setup at SS with OCV, 1.0 GHz, top | -66.2 ps placed; -28.3 ps after the clock tree; -56.1 ps at global route after its setup repair, -89.3 ps on the clock's own guides (commit 272989f); -16.6 ps placed with the partial blockage (trial; open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
-| hold at SS and FF, top | -5.3 ps and -33.4 ps after the clock tree, 11,601 hold buffers (7.42%); -47.4 ps on the clock's own guides at global route, 1,316 of 1,317 misses on scan inputs (commit 272989f; open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
+| setup at SS with OCV, 1.0 GHz, top | by `make` on the fifth routing's views: -13.2 ps placed; -0.3 ps after the clock tree with the chains ordered on it (commit 3c2089c); -59.0 ps at global route after its setup repair, on the full route's clock; not routed (open) | runs/runs.rst, runs/top_clock_tree.rst, runs/top_global_route.rst |
+| hold at SS and FF, top | +10.1 ps (SS) and +9.9 ps (FF) after the clock tree with the chains ordered on it, 6,541 hold buffers (commit 3c2089c; -5.9 and -8.2 ps with 11,660 before); -102.9 ps at global route on the full route's clock; not routed (open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 182.4 to 275.7 ps at SS routed (93.3 ps, open) | runs/pmu_routing.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 284.9 to 292.7 ps to the PMU pins, top registers 437.8 to 502.0 ps at SS (placement estimates, commit bee0f0c); 278.0 to 296.2 ps and 434.7 to 505.9 ps on the clock's own global-route guides (commit 272989f); not routed (open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
-| top global route without overflow | no overflow after 9 iterations | runs/top_global_route.rst |
-| flat skew at most 100 ps | 72.9 ps at SS, 55.8 ps at FF with the PMU view's own spread on placement estimates; 83.8 ps at SS and 69.9 ps at FF on the clock's own global-route guides (commit 272989f); not routed (open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
-| hold buffers under 10% of cell area | PMU 5.1% routed; top 7.42% after the clock tree | runs/pmu_routing.rst, runs/top_clock_tree.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 275.7 to 293.8 ps to the PMU pins, top registers 456.5 to 515.2 ps at SS, on the clock nets routed alone at global route (commit 3c2089c); not routed (open) | runs/top_global_route.rst |
+| top global route without overflow | no overflow (commit 3c2089c; the full route needs its overflow iterations) | runs/top_global_route.rst |
+| flat skew at most 100 ps | 82.4 ps at SS and 49.4 ps at FF on the clock nets routed alone at global route (commit 3c2089c); not routed (open) | runs/top_global_route.rst |
+| hold buffers under 10% of cell area | PMU 5.1% routed; top 4.31% after the clock tree with the chains ordered on it (commit 3c2089c) | runs/pmu_routing.rst, runs/top_clock_tree.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
 | SLVT at most 32% of cells | PMU 224 cells on SLVT (under 1%), and 26 on RVT | runs/pmu_signoff.rst |
 
 Open:
-- PMU: a `make`-built database that passes sign-off (the fifth routing's
-  repair that routes again was not finished).
-- Top: its detailed route (the placement that spreads the crowded row is
-  not routed yet), hold on scan inputs, GDS and whole sign-off; flat
-  timing on routed netlists, which needs the routed top; a whole `make
-  signoff` from a clean checkout.
+- PMU: a `make`-built database that passes sign-off. The fifth routing by
+  `make` fails routing and lvs on 4 router violations beside the via
+  stacks of the M5 strap at x 49 um, where every routing so far left its
+  last violations, and clocks on the slew of `u_rd_xbar.index_clock`,
+  whose clock gate drives registers split by count, not by place, over
+  23 by 45 um.
+- Top: its detailed route, GDS and whole sign-off; flat timing on routed
+  netlists, which needs the routed top; a whole `make signoff` from a
+  clean checkout.
 
 Closed: the bench and its rate, coverage, the mutant bars (the one
 survivor is proved equivalent by `make prove-wr-fifo-discard`), the
@@ -104,7 +114,8 @@ fails on its bad input (`make checks-selftest`). On placed data the scan
 shift passes through all 88 chains, and no control output is unknown
 after reset. On the routed PMU netlists of the second and third routings,
 and on the final netlist that passed sign-off, the scan shift passes
-through all 8 chains.
+through all 8 chains. On the top's clock-tree netlist with the chains
+ordered on the tree (commit 3c2089c) it passes through all 80 chains.
 
 ## Layout of the repository
 
@@ -134,7 +145,7 @@ yosys-smtbmc, yosys-abc and yices.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
-| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, extraction) |
+| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and the project's own checks |
