@@ -61,6 +61,7 @@ cluster, fifth views   fddad94 global route -75.1      -273.6       -123.9   0  
 cluster, fifth views   fddad94 routed       \-         \-           \-       0        8,267  stopped in iteration 7, 8 threads
 cluster, chain order   3c2089c clock tree   -0.3       -0.3         +9.9     \-       \-     6,541 hold buffers, 4.31%
 cluster, chain order   3c2089c global route -59.0      -739.1       -102.9   0        \-     after setup repair, full route clock
+cluster, chain order   3c2089c routed       \-         \-           \-       0        18,748 probe, after iteration 1, 14 threads
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -476,5 +476,12 @@ tracks in use (19.48% before); after its setup repair it read -59.0 ps,
 TNS -739.1 ps and hold -102.9 ps on the full route's clock, and the clock
 nets routed alone read 275.7 to 293.8 ps at the PMU pins and 82.4 ps of
 flat skew at SS (49.4 ps at FF). A probe of the detailed route on that
-database (14 threads, by hand) had 56,318 violations after its first
-iteration, against 63,294 before.
+database (14 threads, by hand) had 56,318 and 18,748 violations after
+its first two iterations, against 63,294 and 24,601 before, and was
+stopped in its third. After the second, 6,369 of the 18,748 lay in the
+same two 25 um bins of the switch's read side (x 100 to 150 um, y 150 to
+175 um), against 10,077 of 24,601 before, and 4,997 named VDD or VSS;
+the nets named most are the switch's own (``u_switch/_14742_``). The
+chain order relieves the row but does not clear it: the switch's read
+side needs more room than the blockage of 45% gives it, which the next
+placement has to find.

@@ -64,8 +64,10 @@ reads setup -0.3 ps and hold +10.1 ps (SS) and +9.9 ps (FF), against
 netlist. The global route after it has no overflow; the clock nets routed
 alone read 275.7 to 293.8 ps at the PMU pins (budget 300 ps) and 82.4 ps
 of flat skew at SS, 49.4 ps at FF. A probe of its detailed route (14
-threads) had 56,318 violations after the first iteration, against 63,294
-before the chains were ordered. The top has no
+threads) had 56,318 and 18,748 violations after the first two
+iterations, against 63,294 and 24,601 before the chains were ordered;
+a third of them still lie in the switch's read side (x 100 to 150 um,
+y 150 to 175 um). The top has no
 detailed route, GDS or sign-off run, and flat timing waits for it
 (runs/top_clock_tree.rst, runs/top_global_route.rst). Figures come from
 the runs named here and in the table, and runs/runs.rst lists the runs.
