@@ -62,6 +62,8 @@ cluster, fifth views   fddad94 routed       \-         \-           \-       0  
 cluster, chain order   3c2089c clock tree   -0.3       -0.3         +9.9     \-       \-     6,541 hold buffers, 4.31%
 cluster, chain order   3c2089c global route -59.0      -739.1       -102.9   0        \-     after setup repair, full route clock
 cluster, chain order   3c2089c routed       \-         \-           \-       0        18,748 probe, after iteration 1, 14 threads
+cluster, blockage 30%  3c2089c placement    +0.9       0            -15.0    \-       \-     by hand; densest 10 um bin 55.5%
+cluster, blockage 30%  3c2089c clock tree   -16.4      -16.4        +9.7     \-       \-     by hand; 6,194 hold buffers, 4.08%
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

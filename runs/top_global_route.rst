@@ -485,3 +485,24 @@ the nets named most are the switch's own (``u_switch/_14742_``). The
 chain order relieves the row but does not clear it: the switch's read
 side needs more room than the blockage of 45% gives it, which the next
 placement has to find.
+
+A placement trial (by hand, 8 threads, on the database of commit
+3c2089c, not committed) lowered the partial blockage from 45% to 30% and
+widened it from y 145-170 um to y 140-180 um (x 60 to 250 um as before),
+and ran the committed clock-tree stage after it:
+
+================================= ================= =================
+stage                             blockage 45%      blockage 30%,
+                                  (make, 3c2089c)   y 140-180 um
+================================= ================= =================
+placed setup WNS                  -13.2 ps          +0.9 ps
+densest 10 um bin, placed         71.0%             55.5%
+clock tree setup WNS, TNS         -0.3, -0.3 ps     -16.4, -16.4 ps
+clock tree hold, SS and FF        +10.1, +9.9 ps    +10.0, +9.7 ps
+hold buffers                      6,541 (4.31%)     6,194 (4.08%)
+densest 10 um bin after the tree  81.5%             65.4%
+================================= ================= =================
+
+After the tree the row at y 150 um is no longer among the densest bins;
+the densest lie at y 200 to 220 um. Its global and detailed route were
+not run in this session.

@@ -103,9 +103,12 @@ Open:
   last violations, and clocks on the slew of `u_rd_xbar.index_clock`,
   whose clock gate drives registers split by count, not by place, over
   23 by 45 um.
-- Top: its detailed route, GDS and whole sign-off; flat timing on routed
-  netlists, which needs the routed top; a whole `make signoff` from a
-  clean checkout.
+- Top: room for the switch's read side, then its detailed route, GDS and
+  whole sign-off; flat timing on routed netlists, which needs the routed
+  top; a whole `make signoff` from a clean checkout. A placement trial
+  with a blockage of 30% over y 140 to 180 um (by hand, not committed)
+  took the densest 10 um bin after the tree from 81.5% to 65.4%; its
+  routes were not run (runs/top_global_route.rst).
 
 Closed: the bench and its rate, coverage, the mutant bars (the one
 survivor is proved equivalent by `make prove-wr-fifo-discard`), the
