@@ -11,7 +11,11 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 set view_libs [dict create SS [list $::env(PMU_LIB_SS)] FF [list $::env(PMU_LIB_FF)]]
 set max_slew 150
-set route_iterations 30
+# The detailed route, the reroute of its violations and the route after the
+# ECO each stop after 12 iterations and save their database. An iteration of
+# the whole top takes 9 to 22 minutes at 8 threads, so 30 in one stage did
+# not fit in a working session, and a stopped stage keeps nothing.
+set route_iterations 12
 # The switch's read FIFOs (two of 12 entries of 256 bits, read through
 # 12-to-1 multiplexers) crowd the vertical layers in the west spine once the
 # clock tree and hold buffers are in: a probe global route (three overflow

@@ -23,9 +23,14 @@ buffer_ports
 # from y 150 to 160 um (up to 100% cell density), where the detailed route
 # left most of its violations. A partial blockage over the row spreads them
 # during global placement. The legalizer would take it for a hard blockage,
-# so it is removed before the slices are legalized.
-set crowd [odb::dbBlockage_create [ord::get_db_block] 60000 145000 250000 170000]
-$crowd setMaxDensity 45.0
+# so it is removed before the slices are legalized. At 45% over y 145 to
+# 170 um the densest 10 um bin read 71.0% placed and 81.5% after the clock
+# tree's hold buffers, and the detailed route still left a third of its
+# violations in the switch's read side (x 100 to 150 um, y 150 to 175 um).
+# At 30% over y 140 to 180 um a trial read 55.5% and 65.4%, with placed
+# setup +0.9 ps against -13.2 ps (runs/top_global_route.rst).
+set crowd [odb::dbBlockage_create [ord::get_db_block] 60000 140000 250000 180000]
+$crowd setMaxDensity 30.0
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $crowd
 
