@@ -111,6 +111,18 @@ proc flow_group_pins {pins limit} {
         [flow_group_pins [lrange $sorted $half end] $limit]]
 }
 
+proc flow_pins_centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set count [llength $pins]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 proc flow_split_clock_gates {limit master_name macro_master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -136,6 +148,16 @@ proc flow_split_clock_gates {limit master_name macro_master_name} {
         }
         $gate swapMaster [expr {$macro ? $macro_master : $master}]
         set groups [flow_group_pins $pins $limit]
+        # Each gate stands at the centre of the registers it drives. The
+        # first group stays on the original gate, which placement put at the
+        # centre of all its registers: left there, the read crossbar's index
+        # gate drove its last 9 registers from 66 um away, with 69.3 ps of
+        # clock slew at TT on the routed block (limit 60 ps).
+        if {[llength $groups] > 1} {
+            lassign [flow_pins_centre [lindex $groups 0]] x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
         for {set index 1} {$index < [llength $groups]} {incr index} {
             set name "[$gate getName]_split$index"
             set copy [odb::dbInst_create $block $master $name]
@@ -145,17 +167,11 @@ proc flow_split_clock_gates {limit master_name macro_master_name} {
             set net [odb::dbNet_create $block "[$output getName]_split$index"]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
-            set x 0
-            set y 0
             foreach pin [lindex $groups $index] {
                 $pin disconnect
                 $pin connect $net
-                lassign [$pin getAvgXY] found pin_x pin_y
-                incr x $pin_x
-                incr y $pin_y
             }
-            set count [llength [lindex $groups $index]]
-            $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $copy setLocation {*}[flow_pins_centre [lindex $groups $index]]
             $copy setPlacementStatus PLACED
             incr copies
         }
