@@ -12,10 +12,14 @@ set clock_layers M6-M7
 set view_libs [dict create SS [list $::env(PMU_LIB_SS)] FF [list $::env(PMU_LIB_FF)]]
 set max_slew 150
 # The detailed route, the reroute of its violations and the route after the
-# ECO each stop after 12 iterations and save their database. An iteration of
-# the whole top takes 9 to 22 minutes at 8 threads, so 30 in one stage did
-# not fit in a working session, and a stopped stage keeps nothing.
-set route_iterations 12
+# ECO each stop after 8 iterations and save their database. An iteration of
+# the whole top takes up to 22 minutes at 8 threads, so 30 in one stage did
+# not fit in a working session, and a stopped stage keeps nothing. On the
+# placement with the blockage of 30% the violations went 47,643, 11,302,
+# 9,627, 1,009, 306, 84, 64 and 64 in the first 8 iterations (74 minutes);
+# in the 9th the router grew from 18 to 45 GB within 5 minutes, and with
+# another route beside it the machine ran out of memory and stopped it.
+set route_iterations 8
 # The switch's read FIFOs (two of 12 entries of 256 bits, read through
 # 12-to-1 multiplexers) crowd the vertical layers in the west spine once the
 # clock tree and hold buffers are in: a probe global route (three overflow
