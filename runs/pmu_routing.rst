@@ -207,3 +207,62 @@ earliest register and 275.7 ps at the latest register file clock pin
 (93.3 ps apart); at FF 108.5 to 164.9 ps. The first repair, without the
 margin, ended at +0.1 ps, which sign-off read as -0.002 ps
 (pmu_signoff.rst).
+
+Sixth routing: half the strap via stacks, gates at their registers
+------------------------------------------------------------------
+
+Every routing so far had left its last router violations beside the
+M2-to-M5 via stacks of one M5 strap, and the fifth had failed sign-off's
+clock slew on ``u_rd_xbar.index_clock``. A script that lists each clock
+gate's farthest register (by hand, on the fifth routing's final database)
+showed why the slew failed: the gate splitting moved each copy to the
+centre of its registers but left the original gate where placement had
+put it, at the centre of all of them. The read crossbar's index gate kept
+9 registers 66.5 um away (69.4 um to the farthest), and eight write-FIFO
+entry gates kept theirs 53 to 58 um away.
+
+The sixth routing (commit 3a7448a, ``make pmu-gds pmu-views`` from the
+power grid on, 8 threads) changed two things:
+
+- The M5 straps of the standard-cell grid went from a pitch of 5.4 um to
+  the platform's 10.8 um, so there are half as many via stacks. Before
+  the change, a static estimate on the fifth routing's final database
+  (OpenROAD's ``analyze_power_grid``, SS, the tool's default power, by
+  hand) read a worst drop of 0.37% with every strap and 0.75% with every
+  second strap pair and its vias removed; the share of the partition is
+  1%.
+- Each clock gate, the original too, stands at the centre of the registers
+  it drives. After the clock tree the farthest register of any gate lies
+  32.7 um from it, against 69.4 um.
+
+=================================== ============== ==============
+figure                              fifth routing  sixth routing
+=================================== ============== ==============
+clock tree, setup and hold          +9.7, +6.4 ps  +6.9, +6.0 ps
+hold buffers after the tree         3,116 (4.7%)   3,180 (4.8%)
+global route, repaired              -25.9, +4.3 ps -40.8, +0.6 ps
+detailed route, iterations          30, 22 left    23, none left
+detailed route, time                136 min        57 min
+reroute of violations (nets)        21             0
+routed, extracted, before the ECO   -70.3, +3.9 ps -79.7, +2.0 ps
+ECO                                 195 cells to   142 cells to
+                                    SLVT, 33 to    SLVT, 59 to
+                                    RVT, 4         RVT, 4
+                                    repeaters      repeaters
+route after the ECO, iterations     30, 4 left     9, none left
+final, setup and hold               +4.4, +5.4 ps  +3.7, +4.3 ps
+=================================== ============== ==============
+
+The detailed route's curve:
+
+.. code-block:: text
+
+   20218 7403 7045 2504 1591 1026 851 722 618 481 216 123 92 87 58 41 39
+   39 28 6 5 5 0
+
+and the route after the ECO's: 295 130 31 22 21 21 1 1 0. The final
+stage's clock report reads 180.5 ps at SS from the clock pin to the
+earliest register and 277.5 ps to the latest register file clock pin
+(96.9 ps apart), against 182.4 and 275.7 ps in the third routing. The whole
+partition, from the power grid to its views, took about 100 minutes. Its
+sign-off is in pmu_signoff.rst.

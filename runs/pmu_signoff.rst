@@ -298,3 +298,34 @@ violations after three iterations, and it was stopped. The third routing,
 signed off above, passed clocks with the same clock-tree stage; what
 differs on ``u_rd_xbar.index_clock`` between the two routings was not
 read.
+
+Sixth routing, by make: SIGNOFF PASS
+------------------------------------
+
+``signoff run signoff/pmu.toml -j 6 --record`` on the sixth routing
+(commit 3a7448a, built by ``make pmu-gds pmu-views`` from the power grid
+on; pmu_routing.rst) gave **SIGNOFF PASS, 27 checks**, and its figures are
+the ones in runs/signoff.csv. A first run on the same database failed only
+routing, lvs and clocks, each because nothing failed under its pending
+row any more; the rows went (commit dcc2623) and the run was repeated.
+
+=========== ======= ====================================================
+check       result  figure
+=========== ======= ====================================================
+slack       PASS    setup +3.7 ps (``u_wr_fifo.read_select[0]`` to the
+                    write data of bank 7), hold +4.3 ps
+routing     PASS    0 violations, 0 of 37,100 signal nets open
+lvs         PASS    0 wires, vias or pins missing from the GDS
+drc         PASS    258 rules run
+clocks      PASS    clock slew 31.1 ps at TT (limit 60 ps; 69.3 ps in
+                    the fifth routing), port skew 9.8 ps at SS
+                    (limit 50 ps)
+electrical  PASS    worst pin slew 296.7 ps (limit 320 ps), at the test
+                    enable of a bank's write gate
+ir          PASS    0.42% (VSS) and 0.40% (VDD), limit 1%; 0.28% in the
+                    fifth routing, whose M5 straps were twice as dense
+power       PASS    39.37 mW on the workload run at TT
+coverage,   PASS    100% of 407 lines and 181 branches; 22 of 22 gate
+gatesim,            runs; mutants 2 of 2 items
+mutants
+=========== ======= ====================================================

@@ -64,6 +64,10 @@ cluster, chain order   3c2089c global route -59.0      -739.1       -102.9   0  
 cluster, chain order   3c2089c routed       \-         \-           \-       0        18,748 probe, after iteration 1, 14 threads
 cluster, blockage 30%  3c2089c placement    +0.9       0            -15.0    \-       \-     by hand; densest 10 um bin 55.5%
 cluster, blockage 30%  3c2089c clock tree   -16.4      -16.4        +9.7     \-       \-     by hand; 6,194 hold buffers, 4.08%
+cluster, blockage 30%  91769be global route -91.4      -9,183.8     -102.3   0        \-     by make; after repair, full route clock
+cluster, blockage 30%  91769be routed       \-         \-           \-       0        64     8 iterations (74 min); 9th out of memory
+pmu, sixth routing     3a7448a routed       \-         \-           \-       0        0      23 iterations, 57 min, by make
+pmu, sixth, final      3a7448a final        +3.7       0            +4.3     0        0      by make; sign-off, see pmu_signoff.rst
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -506,3 +506,44 @@ densest 10 um bin after the tree  81.5%             65.4%
 After the tree the row at y 150 um is no longer among the densest bins;
 the densest lie at y 200 to 220 um. Its global and detailed route were
 not run in this session.
+
+The blockage of 30% by make, and its detailed route
+---------------------------------------------------
+
+The trial's blockage went into the placement stage (commit 91769be), and
+``make top-grt`` rebuilt the top from placement on the fifth routing's
+views (8 threads), with the trial's figures: setup -16.4 ps and hold +10.0 ps
+(SS) and +9.7 ps (FF) after the tree with 6,194 hold buffers (4.08%). The
+global route ended with no overflow after two overflow iterations, with
+19.07% of the tracks in use: M2 32.2%, M3 18.2%, M4 36.0%, M5 4.7%, M6
+20.7% and M7 0.9%. On the full route's clock it read -66.6 ps (TNS
+-1,436.9 ps) and hold -53.7 ps before its setup repair, and -91.4 ps (TNS
+-9,183.8 ps) and hold -102.3 ps after it and the full reroute. The clock
+nets routed alone read 278.3 to 294.0 ps at the PMU pins, 453.4 to 510.5
+ps at the top registers, and 75.2 ps of flat skew at SS (52.5 ps at FF).
+
+The detailed route (``make top-route``, 8 threads, 12 iterations at that
+commit) then converged where the earlier ones had not:
+
+=========== ============ =================== =================
+iteration   blockage 45% blockage 45%,       blockage 30%
+            (fddad94)    chains ordered      (91769be)
+                         (3c2089c, probe)
+=========== ============ =================== =================
+0           63,294       56,318              47,643 (22 min)
+1           24,601       18,748              11,302 (22 min)
+2           22,637       \-                  9,627 (13 min)
+3           11,512       \-                  1,009 (7 min)
+4           9,549        \-                  306 (3 min)
+5           8,775        \-                  84 (1 min)
+6           8,267        \-                  64 (3 min)
+7           \-           \-                  64 (3 min)
+=========== ============ =================== =================
+
+In its ninth iteration the router grew from 18 GB to 45 GB within five
+minutes; the PMU's route after the ECO (17 GB) ran beside it, the machine
+ran out of memory and stopped the stage, so nothing of it was saved. The
+top's route stages now stop after 8 iterations and save (commit 90484e9);
+the reroute of the violations that remain comes after. Since the PMU's
+sixth routing changed its views, the top was built again from synthesis
+on them (below).
