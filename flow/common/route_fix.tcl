@@ -61,7 +61,9 @@ if {[llength $names]} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/route_fix_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    # A level may stop this reroute earlier than its detailed route.
+    set iterations [expr {[info exists fix_iterations] ? $fix_iterations : $route_iterations}]
+    detailed_route -output_drc $build/route_fix_drc.rpt -droute_end_iter $iterations -verbose 1
     check_antennas -report_file $build/route_fix_antenna.rpt
     filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
         DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -20,6 +20,11 @@ set max_slew 150
 # in the 9th the router grew from 18 to 45 GB within 5 minutes, and with
 # another route beside it the machine ran out of memory and stopped it.
 set route_iterations 8
+# The reroute of the last violations stops before its first stubborn-tiles
+# iteration (the 6th): on the 60 violations of the route above, its
+# violations went 132, 89, 69, 61, 61, and in the 6th the router grew from
+# 22 to 47 GB in four minutes and the machine stopped it.
+set fix_iterations 5
 # The switch's read FIFOs (two of 12 entries of 256 bits, read through
 # 12-to-1 multiplexers) crowd the vertical layers in the west spine once the
 # clock tree and hold buffers are in: a probe global route (three overflow

@@ -19,7 +19,12 @@ add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offs
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid cluster -layers {M1 M2}
 # The stacked vias up to M7 end in a V6 array, which the deck spaces at 45 nm.
-add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch {0.34 0.08}
+# One cut a layer: with the two columns that the strap's width allows, each
+# stack's pads on M3 to M6 were 0.37 to 0.39 um wide, so under every M7 strap
+# (one each 5.4 um) about ten M3 and eight M5 tracks were closed every 0.54 um.
+# The top's detailed route then stopped at 60 violations after 8 iterations,
+# 34 of them signal wires shorted to those pads, mostly on M3.
+add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid cluster -layers {M7 M8}
 # The default V8 array breaks the deck's spacing.
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
