@@ -68,10 +68,13 @@ cluster, blockage 30%  91769be global route -91.4      -9,183.8     -102.3   0  
 cluster, blockage 30%  91769be routed       \-         \-           \-       0        64     8 iterations (74 min); 9th out of memory
 pmu, sixth routing     3a7448a routed       \-         \-           \-       0        0      23 iterations, 57 min, by make
 pmu, sixth, final      3a7448a final        +3.7       0            +4.3     0        0      by make; sign-off, see pmu_signoff.rst
+cluster, sixth views    26c262b routed       -46.4      -121.1       -119.5   0        60     GR figures; reroute out of memory
+cluster, one-cut stacks cf60320 routed       -141.4     -14,982.9    -116.0   0        0      77 min DR; extracted, before ECO
+cluster, one-cut stacks cf60320 ECO          -37.3      -97.5        -104.2   0        0      ECO route stopped (DPL-0036)
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
 The probes of the top's placement variants A to E are in
 top_global_route.rst. Records: pmu_first_synthesis.rst, pmu_placement.rst,
 top_placement.rst, pmu_clock_tree.rst, pmu_routing.rst, pmu_signoff.rst,
-top_clock_tree.rst, top_global_route.rst.
+top_clock_tree.rst, top_global_route.rst, top_routing.rst.

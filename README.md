@@ -19,8 +19,7 @@ blockage during global placement, is in runs/pmu_cluster_place.png.*
 
 ## Status
 
-**The design is not signed off**: the top has no detailed route that
-ran to its end, and no `make signoff` has run from a clean checkout. The
+**The design is not signed off**: the top has no final database or GDS, and no `make signoff` has run from a clean checkout. The
 RTL is frozen at commit b2b38c9 (doc/specification.rst, RTL freeze, with
 the measured outlines).
 
@@ -39,24 +38,25 @@ its last 9 registers from 66 um away; clock slew 31.1 ps at TT against
 69.3 ps, limit 60 ps). Setup is +3.7 ps and hold +4.3 ps; IR drop 0.42%
 of the partition's 1% (0.28% with the denser straps).
 
-Top: with the placement's partial blockage at 30% over y 140 to 180 um
-(commit 91769be), on the fifth routing's views, the global route ended
-with no overflow and the detailed route converged for the first time:
-47,643, 11,302, 9,627, 1,009, 306, 84, 64 and 64 violations in its first
-8 iterations (74 minutes at 8 threads), against 63,294 to 8,267 in seven
-iterations before. In the ninth the router grew from 18 to 45 GB and,
-with the PMU's route beside it, the machine ran out of memory and stopped
-the stage, so nothing of it was saved; the top's route stages now stop
-after 8 iterations and save (commit 90484e9). The scan chains are ordered
-on the built clock tree (commit 3c2089c: hold buffers 11,660 to 6,541,
-and the scan shift passes all 80 chains on that netlist). On the fifth
-routing's views the global route read -91.4 ps of setup and -102.3 ps of
-hold after its repair, on the full route's clock; the clock nets routed
-alone, which the detailed route follows, read 278.3 to 294.0 ps at the
-PMU pins and 75.2 ps of flat skew at SS. The top has no finished
-detailed route, GDS or sign-off run, and flat timing waits for it
-(runs/top_clock_tree.rst, runs/top_global_route.rst). Figures come from
-the runs named here and in the table, and runs/runs.rst lists the runs.
+Top: built by `make top-gds` on the sixth routing's views at commit
+cf60320, the detailed route ends with **no violation** after iterations
+0 to 8 (77 minutes at 8 threads) and no antenna violation
+(runs/top_routing.rst). The change that made it converge: one cut a
+layer in the supply via stacks from M2 to M7, whose M3 to M6 pads had
+closed about ten M3 and eight M5 tracks under every M7 strap; with
+them, the route on the same views had stopped at 60 violations, 33 of
+them signal wires shorted to those pads, and the reroute of their nets
+ran the machine out of memory. On the routed, extracted top the ECO's
+Vt swaps took setup from -141.4 ps to -37.3 ps (TNS -97.5 ps); hold is
+-104.2 ps in `func` and -64.4 ps in `shift`. The route after the ECO
+then stopped before routing, on the legalization of one repeater
+(DPL-0036), so the top has no final database, GDS, flat timing or
+sign-off run yet. The clock nets routed alone at global route read
+275.2 to 305.0 ps at the PMU pins (budget 300 ps) and 100.6 ps of flat
+skew at SS (limit 100 ps). The PMU, rebuilt by `make pmu-gds
+pmu-views` in a clean clone at commit cf60320, gave timing views equal
+byte for byte to those above. Figures come from the runs named here and
+in the table, and runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -67,28 +67,28 @@ the runs named here and in the table, and runs/runs.rst lists the runs.
 | 53% utilization in the partition | 51.4% placed, 58.1% routed in the sixth routing (130.5 x 132.0 um) | runs/pmu_routing.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +3.7 ps at sign-off of the sixth routing by `make` (commit 3a7448a) | sign-off slack, runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +4.3 ps (sign-off of the sixth routing, all corners and modes) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing by `make`, no router violation); top: no finished detailed route, 64 violations after 8 iterations on the fifth routing's views (commit 91769be), then stopped out of memory (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing by `make`, no router violation); top: detailed route with no violation and no antenna violation (commit cf60320); no route after the ECO, GDS or sign-off yet (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
 | clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing, sign-off clocks and electrical) | runs/pmu_signoff.rst |
 | IR drop 3% (PMU share 1%) | PMU: 0.42% (static, supplies on the 75 M6 pin shapes each; sixth routing) | sign-off ir |
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage top 99.38%/99.42%, PMU 100%/100%) | runs/pmu_signoff.rst |
-| setup at SS with OCV, 1.0 GHz, top | by `make` on the fifth routing's views: -16.4 ps after the clock tree with the blockage of 30% (commit 91769be); -91.4 ps at global route after its setup repair, on the full route's clock; not routed (open) | runs/runs.rst, runs/top_global_route.rst |
-| hold at SS and FF, top | +10.0 ps (SS) and +9.7 ps (FF) after the clock tree, 6,194 hold buffers (commit 91769be); -102.3 ps at global route on the full route's clock; not routed (open) | runs/top_clock_tree.rst, runs/top_global_route.rst |
+| setup at SS with OCV, 1.0 GHz, top | by `make` on the sixth routing's views (commit cf60320): -141.4 ps routed and extracted, -37.3 ps after the ECO's Vt swaps; no final database (open) | runs/top_routing.rst |
+| hold at SS and FF, top | +10.0 ps (SS) and +9.9 ps (FF) after the clock tree, 7,708 hold buffers; -104.2 ps (`func`) and -64.4 ps (`shift`) routed after the ECO (commit cf60320; open) | runs/top_routing.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 180.5 to 277.5 ps at SS routed (96.9 ps, sixth routing; open) | runs/pmu_routing.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 278.3 to 294.0 ps to the PMU pins, top registers 453.4 to 510.5 ps at SS, on the clock nets routed alone at global route (commit 91769be); not routed (open) | runs/top_global_route.rst |
-| top global route without overflow | no overflow (commit 91769be; the full route needs its overflow iterations) | runs/top_global_route.rst |
-| flat skew at most 100 ps | 75.2 ps at SS and 52.5 ps at FF on the clock nets routed alone at global route (commit 91769be); not routed (open) | runs/top_global_route.rst |
-| hold buffers under 10% of cell area | PMU 4.7% routed (sixth routing); top 4.08% after the clock tree (commit 91769be) | runs/pmu_routing.rst, runs/top_global_route.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 275.2 to 305.0 ps to the PMU pins, top registers 457.4 to 518.9 ps at SS, on the clock nets routed alone at global route (commit cf60320; open) | runs/top_routing.rst |
+| top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
+| flat skew at most 100 ps | 100.6 ps at SS and 71.2 ps at FF on the clock nets routed alone at global route (commit cf60320; open) | runs/top_routing.rst |
+| hold buffers under 10% of cell area | PMU 4.7% routed (sixth routing); top 5.02% after the clock tree (commit cf60320) | runs/pmu_routing.rst, runs/top_routing.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
 | SLVT at most 32% of cells | PMU 145 cells on SLVT (under 1%), and 59 on RVT (sixth routing) | runs/pmu_routing.rst |
 
 Open:
-- Top: a detailed route that runs to its end, then GDS and the whole
-  sign-off; flat timing on routed netlists, which needs the routed top;
-  a whole `make signoff` from a clean checkout. Its timing at global
-  route is read on the full route's clock, not the clock routed alone
-  that the detailed route follows, so the repair after the detailed
-  route is the first on the real clock.
+- Top: the route after the ECO (its repeater legalization fails,
+  DPL-0036), then the final database, GDS and the whole sign-off; hold
+  on the routed top (-104.2 ps, which the ECO's Vt swaps do not move);
+  flat timing on routed netlists; a whole `make signoff` from a clean
+  checkout. The PMU clock pins (305.0 ps, budget 300 ps) and the flat
+  skew (100.6 ps, limit 100 ps) at global route miss by a few ps.
 - PMU: the clock budget of the specification (pin to flop or macro at
   most 250 ps, spread 40 ps) is missed at 277.5 ps and 96.9 ps; sign-off
   has no check on it.
