@@ -47,6 +47,27 @@ set hop_margin 8.0
 set hop_master HB4xp67_ASAP7_75t_R
 set hop_step 30.0
 
+# A level may ask for more (its level.tcl):
+# - eco_keep_off_blocks: a repeater whose halfway point lies over a hardened
+#   block slides along its path to the nearest point clear of every block.
+#   On the top, repeater_197 of the first run stopped the legalizer
+#   (DPL-0036); a point over a PMU lies farther from a free site than the
+#   legalizer searches by default.
+# - eco_displacement: the legalizer's search distance in um, {x y}.
+# - eco_func_hold: delay cells in front of each endpoint that still misses
+#   hold in the functional mode, as many as the miss and the margin need at
+#   hop_step each, but no more than its setup slack less setup_margin
+#   carries at hop_step_slow each (HB4xp67 on RVT: 34 to 37 ps at FF and 67
+#   to 75 ps at SS into 5 to 10 fF).
+if {![info exists eco_keep_off_blocks]} {
+    set eco_keep_off_blocks 0
+}
+if {![info exists eco_func_hold]} {
+    set eco_func_hold 0
+}
+set hop_step_slow 80.0
+set setup_margin 3.0
+
 set block [ord::get_db_block]
 proc repeater_um {dbu} {
     return [[ord::get_db_block] dbuToMicrons $dbu]
@@ -193,6 +214,42 @@ proc repeater_path_point {points fraction} {
     return [lindex $points end]
 }
 
+# The outlines of the hardened blocks, each grown by one um.
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set grow [$block micronsToDbu 1.0]
+    lappend block_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+
+proc repeater_over_block {point} {
+    global block_boxes
+    lassign $point x y
+    foreach box $block_boxes {
+        lassign $box xlo ylo xhi yhi
+        if {$x >= $xlo && $x <= $xhi && $y >= $ylo && $y <= $yhi} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The point nearest halfway along the path that lies clear of every block,
+# in steps of 1% of the path's length, or nothing.
+proc repeater_clear_point {points} {
+    for {set step 0} {$step <= 50} {incr step} {
+        foreach fraction [list [expr {0.5 - 0.01 * $step}] [expr {0.5 + 0.01 * $step}]] {
+            set point [repeater_path_point $points $fraction]
+            if {![repeater_over_block $point]} {
+                return $point
+            }
+        }
+    }
+    return {}
+}
+
 # PLAN
 set violations [repeater_violations]
 set plans {}
@@ -236,16 +293,81 @@ foreach name [dict keys $violations] {
         continue
     }
     set point [repeater_path_point $points 0.5]
+    if {$eco_keep_off_blocks && [repeater_over_block $point]} {
+        set halfway $point
+        set point [repeater_clear_point $points]
+        if {![llength $point]} {
+            puts [format "repeaters: net %s, path %.1f um, lies over blocks along its whole length, left alone" $name $length]
+            continue
+        }
+        puts [format "repeaters: net %s, halfway point %.1f %.1f lies over a block, moved to %.1f %.1f" $name \
+            [repeater_um [lindex $halfway 0]] [repeater_um [lindex $halfway 1]] \
+            [repeater_um [lindex $point 0]] [repeater_um [lindex $point 1]]]
+    }
     puts [format "repeaters: net %s, driver at %.1f %.1f, load at %.1f %.1f, path %.1f um, repeater at %.1f %.1f, %d inputs behind it" \
         $name [repeater_um $driver_x] [repeater_um $driver_y] [repeater_um $load_x] [repeater_um $load_y] $length \
         [repeater_um [lindex $point 0]] [repeater_um [lindex $point 1]] [dict size [dict get $violations $name]]]
     lappend plans [list $net $point [dict values [dict get $violations $name]]]
 }
 
+# Endpoints that miss hold in the functional mode, with the cells each
+# needs and its setup slack allows (the SDC read above is func's).
+proc hop_setup_slack {pin} {
+    set worst ""
+    foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set worst [get_property $path slack]
+    }
+    return $worst
+}
+
+set hops {}
+set func_hops 0
+set func_short 0
+if {$eco_func_hold} {
+    # The paths are read out first: a later find_timing_paths frees them.
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hop_margin] {
+        lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach miss $misses {
+        lassign $miss pin slack
+        set name [get_full_name $pin]
+        set need [expr {int(ceil(($hop_margin - $slack) / $hop_step))}]
+        set setup [hop_setup_slack $pin]
+        if {$setup eq "" || $setup > 1e6} {
+            set cells $need
+            set setup_text "none"
+        } else {
+            set cells [expr {min($need, int(floor(($setup - $setup_margin) / $hop_step_slow)))}]
+            set setup_text [format "%.1f ps" $setup]
+        }
+        if {$cells < $need} {
+            incr func_short
+        }
+        puts [format "func hold: %s, hold slack %.1f ps, setup slack %s, %d cells needed, %d given" $name $slack $setup_text $need [expr {max($cells, 0)}]]
+        if {$cells <= 0} continue
+        set slash [string last / $name]
+        if {$slash < 0} {
+            puts "func hold: $name is a port, left alone"
+            continue
+        }
+        set inst [repeater_find_inst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco route: no instance for endpoint $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "eco route: no pin for endpoint $name"
+        }
+        lappend hops [list $iterm $cells]
+        incr func_hops
+    }
+    puts "func hold: $func_hops endpoints behind delay cells, $func_short given fewer than their miss needs"
+}
+
 # Scan inputs that miss hold in the shift mode, with the cells each needs.
 set ::env($mode_variable) shift
 flow_read_sdc $sdc_file
-set hops {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hop_margin] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
@@ -260,7 +382,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     lappend hops [list [$inst findITerm SI] $cells]
     puts [format "scan hop: %s, hold slack %.1f ps, %d cells" $name $slack $cells]
 }
-puts "scan hops: [llength $hops] scan inputs get delay cells"
+puts "scan hops: [expr {[llength $hops] - $func_hops}] scan inputs get delay cells"
 
 # EDIT AND ROUTE AGAIN
 # Only the new cells move in the legalizer: every other cell is locked
@@ -296,7 +418,11 @@ if {[llength $plans] || [llength $hops]} {
         lassign $hop input cells
         set net [$input getNet]
         set flop [$input getInst]
-        lassign [$flop getLocation] x y
+        if {[[$flop getMaster] isBlock]} {
+            lassign [$input getAvgXY] ok x y
+        } else {
+            lassign [$flop getLocation] x y
+        }
         $input disconnect
         set previous $net
         for {set cell 0} {$cell < $cells} {incr cell} {
@@ -325,7 +451,11 @@ if {[llength $plans] || [llength $hops]} {
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement
+    if {[info exists eco_displacement]} {
+        detailed_placement -max_displacement $eco_displacement
+    } else {
+        detailed_placement
+    }
     foreach item $kept {
         lassign $item inst status
         $inst setPlacementStatus $status
@@ -346,5 +476,5 @@ if {[llength $plans] || [llength $hops]} {
     check_placement -verbose
     flow_check_supplies
 }
-puts "eco route: [llength $plans] repeaters on routed detours, [llength $hops] scan inputs behind delay cells"
+puts "eco route: [llength $plans] repeaters on routed detours, [expr {[llength $hops] - $func_hops}] scan inputs and $func_hops functional endpoints behind delay cells"
 write_db $build/9_eco_route.odb

@@ -173,3 +173,16 @@ proc grt_repair {} {
     global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
     puts "setup repair: [expr {[clock seconds] - $start}] s, every net routed again after it"
 }
+
+# ROUTE AFTER THE ECO
+# On the first routed top (commit cf60320) the ECO's Vt swaps left hold at
+# -104.2 ps in func (the RVT swaps did not move the worst endpoint), and the
+# legalizer stopped on repeater_197 (DPL-0036: no site found). Its place
+# was not read before the database was lost; a halfway point over a PMU
+# lies farther from a free site than the legalizer's default search. The route after the ECO keeps repeaters off the PMUs, puts
+# delay cells in front of the endpoints that still miss hold in func as
+# their setup slack allows, and lets the legalizer look for the new cells'
+# sites up to 100 um away in x and 50 um in y.
+set eco_keep_off_blocks 1
+set eco_func_hold 1
+set eco_displacement {100 50}
