@@ -106,7 +106,7 @@ $(PMU_BUILD)/8_route.odb: $(PMU_BUILD)/stamps/route
 # ROUTING VIOLATIONS
 # The nets in the router's last violations are routed again.
 $(PMU_BUILD)/stamps/fix: pmu-force $(PMU_BUILD)/8_route.odb
-	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb $(PMU_BUILD)/route_drc.rpt flow/common/route_fix.tcl flow/common/route_fix.sh flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+	$(call pmu_stamp,$(PMU_BUILD)/8_route.odb $(PMU_BUILD)/route_drc.rpt flow/common/route_fix.tcl flow/common/route_fix.sh flow/common/route_attempts.sh flow/common/route_pins.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
 $(PMU_BUILD)/8_fix.odb: $(PMU_BUILD)/stamps/fix
 	PMU_SDC_MODE=func FLOW_LEVEL=pmu FLOW_THREADS=$(PMU_THREADS) flow/common/route_fix.sh $(PMU_BUILD) $(PMU_BUILD)/logs/8_fix.log \
@@ -127,10 +127,14 @@ $(PMU_BUILD)/9_eco.odb: $(PMU_BUILD)/stamps/eco
 # routed path, scan inputs that still miss hold get delay cells, and the
 # changed nets are routed again.
 $(PMU_BUILD)/stamps/eco_route: pmu-force $(PMU_BUILD)/9_eco.odb
-	$(call pmu_stamp,$(PMU_BUILD)/9_eco.odb $(PMU_BUILD)/eco_start.spef flow/common/eco_route.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
+	$(call pmu_stamp,$(PMU_BUILD)/9_eco.odb $(PMU_BUILD)/eco_start.spef flow/common/eco_route.tcl \
+		flow/common/route_attempts.sh flow/common/route_pins.tcl flow/pmu/level.tcl flow/common/backend.tcl $(PMU_COMMON) $(PMU_SDC))
 
+# As the reroute of the router's last violations, the stage runs again if the
+# router stops on a pin without an access point (route_attempts.sh).
 $(PMU_BUILD)/9_eco_route.odb: $(PMU_BUILD)/stamps/eco_route
-	$(PMU_OPENROAD) -log $(PMU_BUILD)/logs/9_eco_route.log flow/common/eco_route.tcl
+	PMU_SDC_MODE=func FLOW_LEVEL=pmu FLOW_THREADS=$(PMU_THREADS) flow/common/route_attempts.sh flow/common/eco_route.tcl \
+		$(PMU_BUILD)/eco_route_pins.txt $(PMU_BUILD)/logs/9_eco_route.log openroad -threads $(PMU_THREADS) -no_init -no_splash -exit
 
 # EXTRACTION AND HAND-OFF NETLIST
 $(PMU_BUILD)/stamps/final: pmu-force $(PMU_BUILD)/9_eco_route.odb

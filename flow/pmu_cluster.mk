@@ -140,7 +140,8 @@ $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
 
 $(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/route_drc.rpt $(CLUSTER_BACK) \
-		$(CLUSTER_ROOT)/flow/common/route_fix.tcl $(CLUSTER_ROOT)/flow/common/route_fix.sh)
+		$(CLUSTER_ROOT)/flow/common/route_fix.tcl $(CLUSTER_ROOT)/flow/common/route_fix.sh \
+		$(CLUSTER_ROOT)/flow/common/route_attempts.sh $(CLUSTER_ROOT)/flow/common/route_pins.tcl)
 
 $(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
 	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
@@ -157,10 +158,15 @@ $(CLUSTER_BUILD)/9_eco.odb: $(CLUSTER_BUILD)/stamps/eco
 
 $(CLUSTER_BUILD)/stamps/eco_route: $(CLUSTER_BUILD)/9_eco.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_start.spef $(CLUSTER_BACK) \
-		$(CLUSTER_ROOT)/flow/common/eco_route.tcl)
+		$(CLUSTER_ROOT)/flow/common/eco_route.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
+		$(CLUSTER_ROOT)/flow/common/route_pins.tcl)
 
+# Run again on DRT-1231 as the PMU's (route_attempts.sh).
 $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
-	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_eco_route.log $(CLUSTER_ROOT)/flow/common/eco_route.tcl
+	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
+		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
+		flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
+		$(CLUSTER_BUILD)/logs/9_eco_route.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_eco_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_eco_route.odb)

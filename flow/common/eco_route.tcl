@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/report.tcl
 source flow/common/backend.tcl
+source flow/common/route_pins.tcl
 source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
@@ -439,6 +440,14 @@ if {[llength $plans] || [llength $hops]} {
             incr index
         }
         $input connect $previous
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    # Pins that an earlier attempt of this stage found without an access
+    # point (DRT-1231, see route_attempts.sh): their nets are routed again.
+    foreach name [route_pin_nets $build/eco_route_pins.txt] {
+        set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/report.tcl
 source flow/common/backend.tcl
+source flow/common/route_pins.tcl
 source flow/$::env(FLOW_LEVEL)/level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
@@ -27,24 +28,9 @@ while {[gets $report line] >= 0} {
 close $report
 
 # Pins that an earlier attempt of this stage found without an access point
-# (DRT-1231, see route_fix.sh): their nets are routed again too.
+# (DRT-1231, see route_attempts.sh): their nets are routed again too.
 set block [ord::get_db_block]
-if {[file exists $build/route_fix_pins.txt]} {
-    set pins [open $build/route_fix_pins.txt]
-    while {[gets $pins pin] >= 0} {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "route fix: no instance for pin $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "route fix: pin $pin has no net"
-        }
-        lappend names [[$iterm getNet] getName]
-    }
-    close $pins
-}
+lappend names {*}[route_pin_nets $build/route_fix_pins.txt]
 set names [lsort -unique $names]
 puts "route fix: [llength $names] nets to route again"
 
