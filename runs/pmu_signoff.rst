@@ -329,3 +329,16 @@ coverage,   PASS    100% of 407 lines and 181 branches; 22 of 22 gate
 gatesim,            runs; mutants 2 of 2 items
 mutants
 =========== ======= ====================================================
+
+Rebuilt from an empty build folder (commit f1417b2)
+---------------------------------------------------
+
+The PMU was built again by ``make pmu-gds pmu-views THREADS=8`` in a new
+checkout with an empty build folder, from synthesis to the views, in
+about two hours (20:35 to 22:31 by the machine's clock, the detailed
+route taking most of it). The route after the ECO read the change of
+commit f1417b2 with its new steps off at this level (4 repeaters, no
+delay cell, as before). The final stage read setup +3.7 ps and hold
++4.3 ps, and ``signoff run signoff/pmu.toml -j 6 --record`` gave
+**SIGNOFF PASS, 27 checks** in 15 minutes with the same 14 figures as the
+run above: runs/signoff.csv did not change.

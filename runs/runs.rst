@@ -68,9 +68,13 @@ cluster, blockage 30%  91769be global route -91.4      -9,183.8     -102.3   0  
 cluster, blockage 30%  91769be routed       \-         \-           \-       0        64     8 iterations (74 min); 9th out of memory
 pmu, sixth routing     3a7448a routed       \-         \-           \-       0        0      23 iterations, 57 min, by make
 pmu, sixth, final      3a7448a final        +3.7       0            +4.3     0        0      by make; sign-off, see pmu_signoff.rst
-cluster, sixth views    26c262b routed       -46.4      -121.1       -119.5   0        60     GR figures; reroute out of memory
-cluster, one-cut stacks cf60320 routed       -141.4     -14,982.9    -116.0   0        0      77 min DR; extracted, before ECO
-cluster, one-cut stacks cf60320 ECO          -37.3      -97.5        -104.2   0        0      ECO route stopped (DPL-0036)
+cluster, sixth views   26c262b routed       -46.4      -121.1       -119.5   0        60     GR figures; reroute out of memory
+cluster, one cut       cf60320 routed       -141.4     -14,982.9    -116.0   0        0      77 min DR; extracted, before ECO
+cluster, one cut       cf60320 ECO          -37.3      -97.5        -104.2   0        0      ECO route stopped (DPL-0036)
+pmu, empty build       f1417b2 final        +3.7       0            +4.3     0        0      by make; sign-off PASS, same figures
+cluster, empty build   f1417b2 routed       \-         \-           \-       0        0      87 min DR, figures as cf60320
+cluster, hold cells    f1417b2 ECO route    \-         \-           \-       0        1,940  iteration 1; DRT-1231 in iteration 2
+cluster, hold cells    4fdb080 ECO route    \-         \-           \-       0        1,973  by hand; DRT-1231 again, other pin
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

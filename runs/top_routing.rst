@@ -103,3 +103,78 @@ RVT swaps did not move the worst hold endpoint. The route after the ECO
 then stopped before routing: the legalization of its repeaters on routed
 detours failed on one of them (DPL-0036, ``repeater_197``), so the top
 has no route after the ECO, no final database, GDS or sign-off run yet.
+
+Built again from an empty build folder (commits f1417b2 and 4fdb080)
+---------------------------------------------------------------------
+
+The build folder was empty at the start of this run, so the PMU and the
+top were both built again by ``make`` at 8 threads: the PMU by ``make
+pmu-gds pmu-views`` (its sign-off gave PASS again with the same figures,
+pmu_signoff.rst), then the top by ``make top-gds`` at commit f1417b2.
+Every figure up to the ECO equals the run above: tree stage setup
+-1.7 ps and hold +9.9 ps; global route -63.4 ps and hold -82.0 ps before
+its repair, -15.8 ps and -52.8 ps after it; detailed route 49,152, 9,948,
+7,731, 516, 80, 26, 15, 15 and 0 violations in iterations 0 to 8 (87 minutes, peak 26.1 GB);
+the ECO -141.4 ps and hold -116.0 ps before, -37.3 ps (TNS -97.5 ps) and
+hold -104.2 ps (``func``), -64.4 ps (``shift``) after.
+
+Commit f1417b2 changed the route after the ECO at the top only (level
+settings; the PMU's stage ran unchanged): a repeater whose halfway point
+lies over a PMU slides along its routed path to the nearest point clear
+of every PMU, the legalizer looks up to 100 um in x and 50 um in y for
+the new cells' sites, and each endpoint that still misses hold in the
+flow's ``func`` SDC gets HB4xp67 delay cells (RVT) in front of it, as
+many as its miss and a margin of 8 ps need at 30 ps each, but no more
+than its setup slack carries at 80 ps each. The plan on the ECO's
+database:
+
+- 306 repeaters on nets over the pin slew limit (84 nets shorter than
+  80 um left alone); 16 of them had their halfway point over a PMU and
+  were moved, among them two on clock tap nets (``clk_tap_1_a_net``,
+  ``clk_tap_3_a_net``, whose farthest sink lies 178 um and 103 um along
+  the route from the driver).
+- 1,363 endpoints behind 1,809 delay cells: 391 scan inputs (the flow's
+  ``func`` SDC leaves ``scan_en`` free, so that the chains get hold
+  repair; the worst -104.2 ps, ``u_switch/g_read[1].drain[1]`` SI), 494
+  PMU input pins and 481 other top register inputs. 10 got fewer cells
+  than their miss needs because of their setup slack, all of them in the
+  switch's read counters (``u_switch/g_read[*].count`` and ``pending``:
+  hold -88.1 ps with setup +216.8 ps at worst, two cells given of four);
+  one of them, ``g_read[1].count[2]``, got none (hold -25.1 ps, setup
+  +73.1 ps).
+- 3 scan inputs behind 5 delay cells in ``shift``.
+
+The 2,120 new cells all legalized (average move 0.4 um, largest
+39.4 um; the first run's DPL-0036 is gone). The detailed route then went
+from 15,175 violations after iteration 0 to 1,940 after iteration 1, and
+stopped in iteration 2 with DRT-1231 on a pin without an access point
+(``u_switch/g_read[1].g_entry[10].word[122]`` D, net
+``rd_head1_data[122]``). Commit 4fdb080 runs the stage again in such a
+case with that pin's net routed again, as the reroute of the last
+violations already did (``route_attempts.sh``, seen on a stand-in
+command to stop on a pin that fails twice).
+
+The second attempt was started by hand with that pin in the stage's pin
+list, which is what the stage's own second attempt reads (the first
+would have stopped at the same point, 33 minutes in). It planned the
+same 2,120 cells, legalized them as before, and went 15,186 and 1,973
+violations after iterations 0 and 1; in iteration 2, at 80% with 1,788
+violations, it stopped on DRT-1231 again, on another pin of the switch's
+read FIFOs (``u_switch/g_read[0].g_entry[10].word[50]`` SE). Both pins
+belong to registers of the read FIFO entries; whether new cells stand
+beside them and take their access points was not read. The stage's next
+attempt would take the second pin too (about 45 minutes an attempt); it
+has not been run, so the top still has no route after the ECO.
+
+Read on the ECO's database (``report_checks`` at FF and SS, func), the
+worst register input with too little setup slack for its delay cells,
+``u_switch/g_read[1].count[0]`` D, starts at the input port
+``vec_rd1_ready``, whose budget counts from the clock of a read FIFO
+register (285.2 ps at FF), and ends on a register of the tap
+``clk_tap_1``, clocked at 448.1 ps: the leg from ``clk_tap_1_a`` to
+``clk_tap_1_b`` takes 157.3 ps at FF and 171.1 ps at SS, and the next
+97.1 ps and 106.8 ps. The same net ``clk_tap_1_a_net`` is one of the
+two clock nets over the pin slew limit that got a repeater above. This
+miss comes from the tap's late clock, not from the counter's logic, and
+its cure lies in the clock trunk rather than in delay cells; the other
+nine read-counter endpoints were not read path by path.

@@ -26,7 +26,8 @@ the measured outlines).
 PMU: **SIGNOFF PASS** (27 checks, `signoff run signoff/pmu.toml --record`,
 figures in runs/signoff.csv) on its sixth routing, built by `make
 pmu-gds pmu-views` at commit 3a7448a with no step by hand
-(runs/pmu_routing.rst, runs/pmu_signoff.rst). Two changes made it pass
+(runs/pmu_routing.rst, runs/pmu_signoff.rst), and again with the same
+figures when built from an empty build folder at commit f1417b2. Two changes made it pass
 where the fifth routing failed routing, lvs and clocks: the M5 straps of
 the standard-cell grid at the platform's pitch of 10.8 um in place of
 5.4 um, which halves the M2-to-M5 via stacks beside which every earlier
@@ -38,25 +39,33 @@ its last 9 registers from 66 um away; clock slew 31.1 ps at TT against
 69.3 ps, limit 60 ps). Setup is +3.7 ps and hold +4.3 ps; IR drop 0.42%
 of the partition's 1% (0.28% with the denser straps).
 
-Top: built by `make top-gds` on the sixth routing's views at commit
-cf60320, the detailed route ends with **no violation** after iterations
-0 to 8 (77 minutes at 8 threads) and no antenna violation
-(runs/top_routing.rst). The change that made it converge: one cut a
-layer in the supply via stacks from M2 to M7, whose M3 to M6 pads had
-closed about ten M3 and eight M5 tracks under every M7 strap; with
-them, the route on the same views had stopped at 60 violations, 33 of
-them signal wires shorted to those pads, and the reroute of their nets
-ran the machine out of memory. On the routed, extracted top the ECO's
-Vt swaps took setup from -141.4 ps to -37.3 ps (TNS -97.5 ps); hold is
--104.2 ps in `func` and -64.4 ps in `shift`. The route after the ECO
-then stopped before routing, on the legalization of one repeater
-(DPL-0036), so the top has no final database, GDS, flat timing or
-sign-off run yet. The clock nets routed alone at global route read
-275.2 to 305.0 ps at the PMU pins (budget 300 ps) and 100.6 ps of flat
-skew at SS (limit 100 ps). The PMU, rebuilt by `make pmu-gds
-pmu-views` in a clean clone at commit cf60320, gave timing views equal
-byte for byte to those above. Figures come from the runs named here and
-in the table, and runs/runs.rst lists the runs.
+Top: built by `make top-gds` on the sixth routing's views, the
+detailed route ends with **no violation** after iterations 0 to 8 and
+no antenna violation (commit cf60320, and again from an empty build
+folder at commit f1417b2 with the same figures; runs/top_routing.rst).
+The change that made it converge: one cut a layer in the supply via
+stacks from M2 to M7, whose M3 to M6 pads had closed about ten M3 and
+eight M5 tracks under every M7 strap. On the routed, extracted top the
+ECO's Vt swaps take setup from -141.4 ps to -37.3 ps (TNS -97.5 ps);
+hold is -104.2 ps in the flow's `func` SDC, which leaves `scan_en` free
+(the worst are scan inputs), and -64.4 ps in `shift`. The route after
+the ECO now keeps its repeaters off the PMUs and puts 1,809 delay cells
+in front of 1,363 endpoints that miss hold in `func`, as far as their
+setup slack allows (commit f1417b2): all 2,120 new cells legalize, where
+the first run stopped on DPL-0036. Its detailed route then falls from
+15,186 to 1,973 violations in two iterations and stops in the third on
+a pin without an access point (DRT-1231) in the switch's read FIFOs,
+twice, on two pins; the stage now reruns with such pins' nets routed
+again (commit 4fdb080), which is not yet run to its end.
+The worst register input left short of delay cells,
+`u_switch/g_read[1].count[0]` (hold -88.1 ps, setup +216.8 ps), is
+clocked 163 ps after the register its input budget counts from, by a
+tap leg of 157 ps at FF (`clk_tap_1`): a clock trunk fault, open. The
+clock nets routed alone at global route read 275.2 to 305.0 ps at the
+PMU pins (budget 300 ps) and 100.6 ps of flat skew at SS (limit 100 ps).
+The top has no final database, GDS, flat timing or sign-off run yet.
+Figures come from the runs named here and in the table, and
+runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -67,12 +76,12 @@ in the table, and runs/runs.rst lists the runs.
 | 53% utilization in the partition | 51.4% placed, 58.1% routed in the sixth routing (130.5 x 132.0 um) | runs/pmu_routing.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +3.7 ps at sign-off of the sixth routing by `make` (commit 3a7448a) | sign-off slack, runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +4.3 ps (sign-off of the sixth routing, all corners and modes) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing by `make`, no router violation); top: detailed route with no violation and no antenna violation (commit cf60320); no route after the ECO, GDS or sign-off yet (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing by `make`, no router violation); top: detailed route with no violation and no antenna violation (commits cf60320 and f1417b2); the route after the ECO stops on DRT-1231, no GDS or sign-off yet (open) | runs/pmu_signoff.rst, runs/top_global_route.rst |
 | clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing, sign-off clocks and electrical) | runs/pmu_signoff.rst |
 | IR drop 3% (PMU share 1%) | PMU: 0.42% (static, supplies on the 75 M6 pin shapes each; sixth routing) | sign-off ir |
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage top 99.38%/99.42%, PMU 100%/100%) | runs/pmu_signoff.rst |
 | setup at SS with OCV, 1.0 GHz, top | by `make` on the sixth routing's views (commit cf60320): -141.4 ps routed and extracted, -37.3 ps after the ECO's Vt swaps; no final database (open) | runs/top_routing.rst |
-| hold at SS and FF, top | +10.0 ps (SS) and +9.9 ps (FF) after the clock tree, 7,708 hold buffers; -104.2 ps (`func`) and -64.4 ps (`shift`) routed after the ECO (commit cf60320; open) | runs/top_routing.rst |
+| hold at SS and FF, top | +10.0 ps (SS) and +9.9 ps (FF) after the clock tree, 7,708 hold buffers; -104.2 ps (`func`, scan inputs) and -64.4 ps (`shift`) routed after the ECO's swaps (commits cf60320 and f1417b2); 1,809 delay cells planned, not yet routed (open) | runs/top_routing.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 180.5 to 277.5 ps at SS routed (96.9 ps, sixth routing; open) | runs/pmu_routing.rst |
 | top clock: pin to PMU pin at most 300 ps, total at most 600 ps | 275.2 to 305.0 ps to the PMU pins, top registers 457.4 to 518.9 ps at SS, on the clock nets routed alone at global route (commit cf60320; open) | runs/top_routing.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
@@ -83,10 +92,12 @@ in the table, and runs/runs.rst lists the runs.
 | SLVT at most 32% of cells | PMU 145 cells on SLVT (under 1%), and 59 on RVT (sixth routing) | runs/pmu_routing.rst |
 
 Open:
-- Top: the route after the ECO (its repeater legalization fails,
-  DPL-0036), then the final database, GDS and the whole sign-off; hold
-  on the routed top (-104.2 ps, which the ECO's Vt swaps do not move);
-  flat timing on routed netlists; a whole `make signoff` from a clean
+- Top: the route after the ECO to its end (it stops on DRT-1231 in the
+  switch's read FIFOs; the rerun by commit 4fdb080 is not yet run), then the final
+  database, GDS and the whole sign-off; hold on the routed top in the
+  read counters of the switch, whose tap `clk_tap_1` arrives 163 ps
+  late (a clock trunk fault; delay cells there would break setup); flat
+  timing on routed netlists; a whole `make signoff` from a clean
   checkout. The PMU clock pins (305.0 ps, budget 300 ps) and the flat
   skew (100.6 ps, limit 100 ps) at global route miss by a few ps.
 - PMU: the clock budget of the specification (pin to flop or macro at
