@@ -158,8 +158,8 @@ $(CLUSTER_BUILD)/9_eco.odb: $(CLUSTER_BUILD)/stamps/eco
 
 $(CLUSTER_BUILD)/stamps/eco_route: $(CLUSTER_BUILD)/9_eco.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_start.spef $(CLUSTER_BACK) \
-		$(CLUSTER_ROOT)/flow/common/eco_route.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
-		$(CLUSTER_ROOT)/flow/common/route_pins.tcl)
+		$(CLUSTER_ROOT)/flow/common/eco_route.tcl $(CLUSTER_ROOT)/flow/pmu_cluster/eco_route.tcl \
+		$(CLUSTER_ROOT)/flow/common/route_attempts.sh $(CLUSTER_ROOT)/flow/common/route_pins.tcl)
 
 # Run again on DRT-1231 as the PMU's (route_attempts.sh).
 $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route

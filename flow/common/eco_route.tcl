@@ -3,6 +3,10 @@ source flow/common/report.tcl
 source flow/common/backend.tcl
 source flow/common/route_pins.tcl
 source flow/$::env(FLOW_LEVEL)/level.tcl
+# Settings of a level that only this stage reads.
+if {[file exists flow/$::env(FLOW_LEVEL)/eco_route.tcl]} {
+    source flow/$::env(FLOW_LEVEL)/eco_route.tcl
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # REPAIR THAT ROUTES AGAIN
@@ -48,7 +52,7 @@ set hop_margin 8.0
 set hop_master HB4xp67_ASAP7_75t_R
 set hop_step 30.0
 
-# A level may ask for more (its level.tcl):
+# A level may ask for more (its level.tcl or eco_route.tcl):
 # - eco_keep_off_blocks: a repeater whose halfway point lies over a hardened
 #   block slides along its path to the nearest point clear of every block.
 #   On the top, repeater_197 of the first run stopped the legalizer
@@ -60,6 +64,16 @@ set hop_step 30.0
 #   hop_step each, but no more than its setup slack less setup_margin
 #   carries at hop_step_slow each (HB4xp67 on RVT: 34 to 37 ps at FF and 67
 #   to 75 ps at SS into 5 to 10 fF).
+# - eco_route_all: every signal and clock wire is destroyed once the new
+#   cells are legalized and the incremental global route has ended, and the
+#   detailed router routes every net again from the guides. The router stops
+#   with DRT-1231 when a net's wire inside one of its windows touches a pin
+#   none of whose access points lies in that window; routed on a routed
+#   block, the old wires meet pins whose access points were computed again
+#   with the new cells beside them.
+if {![info exists eco_route_all]} {
+    set eco_route_all 0
+}
 if {![info exists eco_keep_off_blocks]} {
     set eco_keep_off_blocks 0
 }
@@ -470,6 +484,15 @@ if {[llength $plans] || [llength $hops]} {
         $inst setPlacementStatus $status
     }
     global_route -end_incremental
+    if {$eco_route_all} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "eco route: the wires of all $destroyed routed nets destroyed, every net routed again from its guides"
+    }
     detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
     check_antennas -report_file $build/eco_route_antenna.rpt
     # The repair has put cells on SLVT and RVT, and the filler placer fills
