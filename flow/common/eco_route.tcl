@@ -62,8 +62,12 @@ set hop_step 30.0
 # - eco_func_hold: delay cells in front of each endpoint that still misses
 #   hold in the functional mode, as many as the miss and the margin need at
 #   hop_step each, but no more than its setup slack less setup_margin
-#   carries at hop_step_slow each (HB4xp67 on RVT: 34 to 37 ps at FF and 67
-#   to 75 ps at SS into 5 to 10 fF).
+#   carries at hop_step_slow each. HB4xp67 on RVT read 34 to 37 ps at FF
+#   and 67 to 75 ps at SS into 5 to 10 fF alone, but 107.5 to 114.5 ps at
+#   SS in chains on the routed top (commit 0914202), where 80 ps a cell let
+#   four cells take u_switch/vec_rd1_valid from +339.6 ps of setup slack
+#   to -133.7 ps. Where the cells start and which placement group they
+#   join: hop_seed below.
 # - eco_route_all: every signal and clock wire is destroyed once the new
 #   cells are legalized and the incremental global route has ended, and the
 #   detailed router routes every net again from the guides. The router stops
@@ -80,7 +84,7 @@ if {![info exists eco_keep_off_blocks]} {
 if {![info exists eco_func_hold]} {
     set eco_func_hold 0
 }
-set hop_step_slow 80.0
+set hop_step_slow 115.0
 set setup_margin 3.0
 
 set block [ord::get_db_block]
@@ -325,6 +329,70 @@ foreach name [dict keys $violations] {
     lappend plans [list $net $point [dict values [dict get $violations $name]]]
 }
 
+# Where the delay cells of an endpoint start, and the placement group they
+# join: a cell's own place and group; for a block's input pin, the nearest
+# point of a group's region within hop_region_reach of the pin (the top's
+# spine slices are fenced into strips along the PMUs' port edges, 2 um from
+# them), or with eco_keep_off_blocks the point of the net's path from its
+# driver nearest the pin that lies clear of every block, or the pin. On the
+# routed top (commit 0914202) the delay cells of slice registers joined no
+# group, the legalizer kept them out of the fenced strips, and 333 of the
+# 1,320 links to registers and 464 of 494 to PMU pins ran more than 10 um
+# (the longest 73 um); with a seed clear of the PMUs but still outside the
+# strips, a probe of the legalization alone left 463 of 494.
+set hop_region_reach 5.0
+proc hop_seed {input} {
+    global eco_keep_off_blocks hop_region_reach
+    set inst [$input getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [list {*}[$inst getLocation] [$inst getGroup]]
+    }
+    set block [ord::get_db_block]
+    lassign [$input getAvgXY] ok x y
+    set best NULL
+    set best_distance -1
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+            set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [list $px $py $group]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best_distance >= 0 && $best_distance <= [$block micronsToDbu $hop_region_reach]} {
+        return $best
+    }
+    set net [$input getNet]
+    if {!$eco_keep_off_blocks || $net eq "NULL"} {
+        return [list $x $y NULL]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set guides [repeater_guides $net]
+    if {$driver eq "NULL" || ![llength $guides]} {
+        return [list $x $y NULL]
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set points [repeater_path $guides [repeater_guides_at $guides $driver_x $driver_y] \
+        [repeater_guides_at $guides $x $y]]
+    for {set step 100} {$step >= 0 && [llength $points]} {incr step -1} {
+        set point [repeater_path_point $points [expr {0.01 * $step}]]
+        if {![repeater_over_block $point]} {
+            return [list {*}$point NULL]
+        }
+    }
+    return [list $x $y NULL]
+}
+
 # Endpoints that miss hold in the functional mode, with the cells each
 # needs and its setup slack allows (the SDC read above is func's).
 proc hop_setup_slack {pin} {
@@ -432,12 +500,7 @@ if {[llength $plans] || [llength $hops]} {
     foreach hop $hops {
         lassign $hop input cells
         set net [$input getNet]
-        set flop [$input getInst]
-        if {[[$flop getMaster] isBlock]} {
-            lassign [$input getAvgXY] ok x y
-        } else {
-            lassign [$flop getLocation] x y
-        }
+        lassign [hop_seed $input] x y group
         $input disconnect
         set previous $net
         for {set cell 0} {$cell < $cells} {incr cell} {
@@ -450,6 +513,9 @@ if {[llength $plans] || [llength $hops]} {
             [$delay findITerm Y] connect $output
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
+            if {$group ne "NULL"} {
+                $group addInst $delay
+            }
             set previous $output
             incr index
         }
