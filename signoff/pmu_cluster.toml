@@ -68,3 +68,52 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.1]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["tok_out_data[4]", "tok_out_data[5]", "tok_out_data[6]", "tok_out_data[7]"]
+reason = "tok_out_data[7:4] is zero: a token is {kind, pmu[2:0]} in bits 3:0 (Golmud-PMU interface, Token links)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",
+    "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+    "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+    "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "only ahb_haddr[11:0] is decoded (Golmud-PMU interface, AHB-Lite slave)"
+
+# CROSSINGS
+# The AHB crossing (cl_cdc) joins the slave on fclk to the configuration bus
+# on clk with a request toggle and an acknowledge toggle, and each half's
+# hold request and its acknowledge for the resets (Golmud-PMU
+# specification, Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_hold", "u_cdc.core_hold_ack",
+    "u_cdc.fabric_hold", "u_cdc.fabric_hold_ack"]
+reason = "the request and acknowledge toggles and the hold handshake of the resets, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n"]
+to = ["u_fabric_reset_sync.meta"]
+reason = "frst_n is asserted asynchronously and released through the fclk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_core_rst_sync.meta", "u_core_reset_sync.meta"]
+reason = "rst_n is released through the clk reset synchroniser, and seen by the fabric half through its own synchroniser so that a core reset resets both halves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_addr", "u_ahb_slave.request_wdata"]
+to = ["u_cdc.bus_write", "u_cdc.bus_addr", "u_cdc.bus_wdata"]
+reason = "the slave holds the request until its acknowledge returns; the core half takes it through a clock gate opened by start, which follows from the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_error", "u_cdc.response_rdata"]
+to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.state"]
+reason = "the core half holds the response from its acknowledge toggle until the next request; the slave reads it only when the synchronised acknowledge equals its request toggle (link_busy low)"
