@@ -83,6 +83,22 @@ names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ah
     "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
 reason = "only ahb_haddr[11:0] is decoded (Golmud-PMU interface, AHB-Lite slave)"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]",
+    "ahb_hprot[3]"]
+reason = "the slave ignores HBURST and HPROT and takes each beat as one access (Golmud-PMU interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which both get OKAY with no wait (Golmud-PMU interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["tok_in_data[4]", "tok_in_data[5]", "tok_in_data[6]", "tok_in_data[7]"]
+reason = "tok_in_data[7:4] is ignored: a token is {kind, pmu[2:0]} in bits 3:0 (Golmud-PMU interface, Token links)"
+
 # CROSSINGS
 # The AHB crossing (cl_cdc) joins the slave on fclk to the configuration bus
 # on clk with a request toggle and an acknowledge toggle, and each half's
