@@ -72,7 +72,7 @@ signoff: pmu-gds pmu-views top-gds
 	@status=0; \
 	signoff run signoff/pmu.toml -j $(THREADS) || status=1; \
 	signoff run signoff/pmu_cluster.toml -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 clean:

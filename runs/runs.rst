@@ -75,10 +75,13 @@ pmu, empty build       f1417b2 final        +3.7       0            +4.3     0  
 cluster, empty build   f1417b2 routed       \-         \-           \-       0        0      87 min DR, figures as cf60320
 cluster, hold cells    f1417b2 ECO route    \-         \-           \-       0        1,940  iteration 1; DRT-1231 in iteration 2
 cluster, hold cells    4fdb080 ECO route    \-         \-           \-       0        1,973  by hand; DRT-1231 again, other pin
+cluster, all rerouted  0914202 final        -133.7     -1,024.3     -51.0    0        2      84 min DR; first final database
+cluster, make signoff  0914202 sign-off     -135.9     -1,025       -51.0    0        2      SIGNOFF FAIL, top_signoff.rst
+pmu, make signoff      0914202 sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 28 checks
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
 The probes of the top's placement variants A to E are in
 top_global_route.rst. Records: pmu_first_synthesis.rst, pmu_placement.rst,
 top_placement.rst, pmu_clock_tree.rst, pmu_routing.rst, pmu_signoff.rst,
-top_clock_tree.rst, top_global_route.rst, top_routing.rst.
+top_clock_tree.rst, top_global_route.rst, top_routing.rst, top_signoff.rst.

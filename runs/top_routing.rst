@@ -178,3 +178,68 @@ two clock nets over the pin slew limit that got a repeater above. This
 miss comes from the tap's late clock, not from the counter's logic, and
 its cure lies in the clock trunk rather than in delay cells; the other
 nine read-counter endpoints were not read path by path.
+
+Third routing: every net routed again after the ECO
+---------------------------------------------------
+
+Both incremental attempts of the route after the ECO had stopped on
+DRT-1231 in iteration 2, the second on a scan enable pin of a net that
+the stage had not touched, although the pin access of both runs had found
+an access point for every pin (``#stdCellPinNoAp = 0``). The router raises
+DRT-1231 in a worker whose window holds a wire of the net on the pin but
+none of the pin's access points; old wires meet access points that were
+computed again beside the new cells. Commit 0914202 therefore destroys the
+wires of every routed net once the new cells are legalized and the
+incremental global route has ended, and routes all of them again from
+their guides (``eco_route_all``, in flow/pmu_cluster/eco_route.tcl, which
+only this stage reads, so that the routes before it kept their stamps).
+
+The plan was unchanged: 306 repeaters, 1,363 functional endpoints behind
+1,809 delay cells and 3 scan inputs behind 5. The detailed route of all
+65,992 nets ran without a stop:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 48733.     (iteration 0)
+    ...  9564, 7348, 527, 127, 43, 39, 39
+    [INFO DRT-0199]   Number of violations = 2.         (iteration 8)
+    [INFO DRT-0267] cpu time = 08:49:25, elapsed time = 01:23:47, peak = 28381.79 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The two left are M6 spacing to a VDD strap at x = 322.38 um. The final
+stage, extraction and GDS followed, and the top had its first final
+database. The flow's report:
+
+::
+
+    routed, extracted: setup WNS -133.7 ps, TNS -1024.3 ps, hold WNS -51.0 ps,
+    utilization 54.8%, 385069 instances, 9033 hold buffers (6.2% of cell area)
+
+============================== ============== ==============
+top, SS and FF, ``func``       ECO (before)   final
+============================== ============== ==============
+setup WNS                      -37.3 ps       -133.7 ps
+setup TNS                      -97.5 ps       -1,024.3 ps
+hold WNS                       -104.2 ps      -51.0 ps
+router violations              0              2
+============================== ============== ==============
+
+Hold improved, and setup got worse through the delay cells themselves.
+In chains, HB4xp67 on RVT took 107.5 to 114.5 ps each at SS, where the
+stage had allowed 80 ps against setup slack, so four cells took
+``u_switch/vec_rd1_valid`` from +339.6 ps of setup slack to -133.7 ps.
+The cells were also far apart: 333 of the 1,320 links into registers and
+464 of the 494 into PMU pins ran more than 10 um, up to 73 um, and 288
+pins broke the slew limit at SS (``hold_hop_278/Y`` 482.6 ps). The spine
+slices' registers stand in fenced strips along the PMUs' port edges, the
+new cells joined no group, and the legalizer placed them outside the
+strips; a PMU pin's cells started at the pin itself.
+
+Commit 15d2052 counts 115 ps a cell against setup slack, puts a
+register's delay cells in its placement group, and starts a PMU pin's
+cells at the nearest point of the slice strip within 5 um of the pin. A
+probe that runs the stage up to its legalization on the ECO's database
+(3 minutes) gave 1,798 links, none over 10 um, the longest 6.5 um, with
+a largest move of 29.7 um (39.4 um before); 20 endpoints got fewer cells
+than their miss needs. The stage with this change was started on the
+same database; its result is not in this record.

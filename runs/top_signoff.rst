@@ -1,0 +1,106 @@
+Top sign-off: first whole run
+=============================
+
+We ran ``make signoff THREADS=8`` at commit 0914202, in a checkout with no
+local change, on the build folder that the same commit's flow runs had
+filled. Every stage's input stamps matched, so no flow stage ran again:
+the target went straight to ``signoff run signoff/pmu.toml``, then
+``signoff run signoff/pmu_cluster.toml`` and the project's checks. The PMU
+ran in 14 minutes, the top in 68 (its drc, on 570 of the die's 2,850
+windows, ended last), and the flat timing in 14.
+
+The PMU gave **SIGNOFF PASS** again (28 checks, the same figures as
+runs/signoff.csv). The top gave **SIGNOFF FAIL** on the layout of its
+third routing (runs/top_routing.rst):
+
+=========== ======= ==========================================================
+check       result  cause
+=========== ======= ==========================================================
+structure   FAIL    no ``[[allow]]`` for ``tok_out_data[7:4]`` (zero), the
+                    undecoded ``ahb_haddr[31:12]`` and the ignored HBURST,
+                    HPROT, HTRANS[0] and ``tok_in_data[7:4]``
+crossings   FAIL    no ``[[crossing]]`` entries for the AHB crossing
+electrical  FAIL    288 pins over 320 ps at SS, all on delay-cell chains
+                    scattered by the legalizer (worst ``hold_hop_278/Y``
+                    482.6 ps); 3 at TT and FF (``repeater_217/A`` 367.6 ps)
+slack       open    setup -135.9 ps at SS (31 endpoints, TNS -1.025 ns), hold
+                    -51.0 ps at FF (45 endpoints), output setup -35.6 ps
+                    (``scan_out[32]``)
+clocks      open    port skew 88.4 ps at FF (limit 50 ps, 37 of 1,610 port
+                    registers), clock slew 75.9 ps at TT (limit 60 ps, 24
+                    pins, slice registers)
+routing     open    2 M6 spacing violations to VDD at x = 322.38 um
+drc         FAIL    the same two, as M6.S.1
+ir          FAIL    4.65% on VDD and 5.16% on VSS (limit 2%)
+record      FAIL    runs/signoff.csv has no row for the top yet
+=========== ======= ==========================================================
+
+Every other check passed: lock, design, bench (15 of 15 items, 32.0 GB/s),
+coverage (99.38% of lines, 99.42% of branches), mutants (93.3%, and 100%
+of the control mutants), gatesim (22 runs), size, equiv, rtl, placement,
+macros, grid, power (326.0 mW, 315.0 of it in the register-file models),
+lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals.
+
+Two mutants survive the top's draw (the bars pass):
+
+::
+
+    survivor 16 (all): rtl/bank_ram.v:29: u_pmu5.g_bank[0].u_bank.reset stuck at 0
+        in 'read_enable | reset', in the logic of u_pmu5.g_bank[6].u_bank.u_read_gate.ENA
+    survivor 28 (all): rtl/pmu_rd_ag.v:226: u_pmu4.u_rd_ag.bank_request[13] stuck at 1
+
+Neither has a test that kills it or a proof that it is equivalent yet.
+
+Causes and fixes
+----------------
+
+Structure and crossings failed only for want of entries. Commits 0a8a071
+and 7b314fb list the constant and unread ports with their reasons from
+the interface, and the crossing's schemes: the toggles and the hold
+handshake as synchronisers, both resets, and the request and response as
+data qualified by the synchronised toggles. ``signoff run --only
+structure,crossings`` then passed both on the same netlist (7 of 7 items
+each).
+
+The pin slew misses and most of the setup misses come from the delay
+cells of the route after the ECO, and commit 15d2052 changes that stage
+(runs/top_routing.rst, third routing). The two M6 violations are the
+last two of that stage's detailed route.
+
+The IR drop sits on one row. The voltage map puts every one of the
+hundred worst cells at y = 137.97 um between x = 317.5 and 325.0 um:
+the first buffers of the trunk (``clk_u_pmu1_a`` to ``clk_u_pmu7_a``,
+``clk_tap_4_a`` to ``clk_tap_8_a``) stand side by side in that row,
+and the average drop over the die is 0.27 mV. Spreading the trunk's
+first level over several rows belongs to the clock trunk stage, with
+the late tap ``clk_tap_1``, and has not been done.
+
+Project checks
+--------------
+
+``make signoff`` ran ``make checks`` without ``-k``, so the failing flat
+timing stopped it before the other checks. The Makefile now passes
+``-k``, and the rest ran by ``make -k check-utilization check-scan-shift
+check-four-state`` on the same build.
+
+======================= ==================== ==================== =========
+flat timing             func SS              func FF              limit
+======================= ==================== ==================== =========
+setup WNS / TNS         -140.9 / -959.8 ps   +205.5 / 0 ps        >= 0
+hold WNS                -46.8 ps             -64.4 ps             >= 0
+clock insertion         478.9 to 624.7 ps    293.8 to 434.6 ps    <= 600
+flat skew               145.8 ps             140.8 ps             <= 100
+hold-buffer share       4.7% flat (PMU 4.7%, top 4.6%)            < 10%
+======================= ==================== ==================== =========
+
+In ``shift`` the flat timing reads -208.1 ps of setup at SS: the script
+lifts the case on ``scan_en`` so that gated registers stay timed, and
+``scan_en`` then meets the 1 ns bound of the crossing into the ``fclk``
+registers (1,154.8 ps through its buffer tree). Sign-off holds
+``scan_en`` at 1 in that mode and does not time it; the figure stands as
+the script measures it.
+
+Utilization: the PMU 58.06%, the L 65.69% of its own area (227,946.5
+um2), the top's rows 14.57%; SLVT 0.41% of the PMU's cells, 2.48% of the
+top's, 0.81% flat; every channel between PMUs 9.88 um; IR drop 0.42% in
+the PMU, 5.16% at the top and 5.57% together (limits 1%, 2% and 3%).
