@@ -25,6 +25,11 @@ set_thread_count $::env(FLOW_THREADS)
 # (about 200 um), and the inputs read 397 to 495 ps at SS against 320 ps.
 # repair_design judges a net by its Steiner estimate, which crosses the
 # register files (RSZ-0034 named the four nets and changed nothing).
+#
+# A clock net gets no repeater. On the top's third routing (commit
+# 0914202) repeater_217 on the trunk leg clk_tap_3_a_net made tap
+# clk_tap_3 later than the trunk was balanced for, and the registers of
+# u_slice5 on it missed hold by up to 51.0 ps at FF.
 read_db $build/9_eco.odb
 set kit_vts {LVT SLVT RVT}
 kit_read_corners $view_libs
@@ -274,6 +279,10 @@ set violations [repeater_violations]
 set plans {}
 foreach name [dict keys $violations] {
     set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "repeaters: net $name is a clock net, left to the clock tree"
+        continue
+    }
     set driver NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
