@@ -75,6 +75,27 @@ and the average drop over the die is 0.27 mV. Spreading the trunk's
 first level over several rows belongs to the clock trunk stage, with
 the late tap ``clk_tap_1``, and has not been done.
 
+The worst hold misses (``u_pmu5/cfg_rdata`` into ``u_slice5``, -51.0 ps
+at FF), the worst port skew (``u_slice5/cfg_rdata[31]``, 82.9 ps after
+the mean at SS) and the worst pin slew at TT and FF (``repeater_217/A``)
+share one cause. The slice's registers hang on tap ``clk_tap_3``, whose
+trunk leg ``clk_tap_3_a_net`` broke the pin slew limit on the ECO's
+database, so the route after the ECO put a repeater on it; traced on the
+final database:
+
+::
+
+    clk_tap_3_a (BUFx4f_ASAP7_75t_SL) at 322.5 137.7
+      -> repeater_217 (BUFx4f_ASAP7_75t_L) at 183.2 109.6
+      -> clk_tap_3_b (BUFx12f) at 178.4 76.7 -> clk_tap_3_c (BUFx12f) at 111.6 230.9
+      -> clkbuf_0_clk_tap_3 ... u_slice5/cfg_rdata[31] CLK
+
+The repeater makes the tap later than the trunk was balanced for, and its
+input still sees 367.6 ps at TT. A clock net's slew belongs to the trunk
+(a stronger first buffer on that leg), not to a repeater, and since
+commit bb0484c the stage puts none on a clock net; the slew of the two
+legs (``clk_tap_1_a_net`` and ``clk_tap_3_a_net``) is then left open.
+
 Project checks
 --------------
 
