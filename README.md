@@ -50,7 +50,9 @@ entries for structure and crossings since added (commits 0a8a071 and
 hold -64.4 ps, insertion up to 624.7 ps and flat skew 145.8 ps. Commit
 15d2052 counts the delay cells at their measured delay and keeps each
 chain beside its endpoint (the longest link 6.5 um in a probe of the
-legalization, against 73 um); that routing has not been signed off.
+legalization, against 73 um), and commit bb0484c puts no repeater on a
+clock net (one on the leg to tap `clk_tap_3` had made the slice 5
+registers late); that routing has not been signed off.
 Figures come from the runs named here and in the table, and
 runs/runs.rst lists the runs.
 
@@ -79,9 +81,10 @@ runs/runs.rst lists the runs.
 | SLVT at most 32% of cells | PMU 0.41%, top 2.48%, flat 0.81% (third routing, commit 0914202) | scripts/utilization.tcl, runs/top_signoff.rst |
 
 Open:
-- Top: a signed-off routing. The route after the ECO with commit
-  15d2052 (delay cells counted at their measured delay and kept beside
-  their endpoints) has not yet been signed off; the two M6 violations it
+- Top: a signed-off routing. The route after the ECO with commits
+  15d2052 and bb0484c (delay cells counted at their measured delay and
+  kept beside their endpoints, no repeater on a clock net) has not yet
+  been signed off; the slew of two trunk legs; the two M6 violations it
   left before; IR drop on the row of the trunk's first buffers, and the
   late tap `clk_tap_1` at the switch's read counters (both in the clock
   trunk stage); port skew, clock slew and flat skew; a run recorded with
