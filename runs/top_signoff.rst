@@ -121,6 +121,11 @@ registers (1,154.8 ps through its buffer tree). Sign-off holds
 ``scan_en`` at 1 in that mode and does not time it; the figure stands as
 the script measures it.
 
+The scan shift passes through all 8 chains of the PMU's final netlist
+and all 80 of the top's (third routing, the longest 940 flops), and the
+four-state simulation finds no control output unknown after reset (9
+outputs).
+
 Utilization: the PMU 58.06%, the L 65.69% of its own area (227,946.5
 um2), the top's rows 14.57%; SLVT 0.41% of the PMU's cells, 2.48% of the
 top's, 0.81% flat; every channel between PMUs 9.88 um; IR drop 0.42% in

@@ -106,8 +106,9 @@ corners, parasitics, sdc, constrained, exceptions, levels and goals
 (`make signoff` at commit 0914202), with structure and crossings passing
 since commit 7b314fb. The project's own checks (flat timing, utilization,
 scan shift, four-state reset) exist and each fails on its bad input
-(`make checks-selftest`). On the final netlists of the PMU the scan shift
-passes through all 8 chains.
+(`make checks-selftest`). On the final netlists the scan shift passes
+through all 8 chains of the PMU and all 80 of the top (third routing),
+and no control output is unknown after reset.
 
 ## Layout of the repository
 
