@@ -78,6 +78,7 @@ cluster, hold cells    4fdb080 ECO route    \-         \-           \-       0  
 cluster, all rerouted  0914202 final        -133.7     -1,024.3     -51.0    0        2      84 min DR; first final database
 cluster, make signoff  0914202 sign-off     -135.9     -1,025       -51.0    0        2      SIGNOFF FAIL, top_signoff.rst
 pmu, make signoff      0914202 sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 28 checks
+cluster, cell delays   bb0484c final        -37.4      -184.0       -21.1    0        20     flow report; no sign-off yet
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -243,3 +243,38 @@ probe that runs the stage up to its legalization on the ECO's database
 a largest move of 29.7 um (39.4 um before); 20 endpoints got fewer cells
 than their miss needs. The stage with this change was started on the
 same database; its result is not in this record.
+
+Fourth routing: delay cells at their measured delay
+---------------------------------------------------
+
+Commits 15d2052 and bb0484c changed the route after the ECO as described
+above and in runs/top_signoff.rst: 115 ps a delay cell against setup,
+chains in their endpoint's placement group, and no repeater on a clock
+net. The plan: 304 repeaters, 1,356 functional endpoints behind delay
+cells (20 given fewer than their miss needs) and 3 scan inputs. The
+detailed route of all 66,001 nets went 48,109, 8,942, 6,884, 442, 65, 41,
+32, 31 and 20 violations in iterations 0 to 8 (1 h 54 min beside other
+jobs, peak 28.6 GB) and left 20 (11 metal spacing, 6 shorts, 3 cut
+spacing). The flow's report on the final database:
+
+::
+
+    routed, extracted: setup WNS -37.4 ps, TNS -184.0 ps, hold WNS -21.1 ps,
+    utilization 54.8%, 385332 instances, 9017 hold buffers (6.2% of cell area)
+
+===================== ============== ==============
+top, flow report      third routing  fourth routing
+===================== ============== ==============
+setup WNS             -133.7 ps      -37.4 ps
+setup TNS             -1,024.3 ps    -184.0 ps
+hold WNS              -51.0 ps       -21.1 ps
+router violations     2              20
+===================== ============== ==============
+
+The worst setup endpoints are now the clock gate enables of the switch's
+read FIFO entries (``u_switch/g_read[0].g_entry[3].u_gate/u_icg/ENA``,
+-37.4 ps) and ``scan_out[32]`` (-35.1 ps); the worst hold is the read
+counter ``u_switch/g_read[1].count[0]`` (-21.1 ps, behind the late tap
+``clk_tap_1``) and the slice 5 registers (-8.6 ps). This routing has not
+been through sign-off or the flat timing, and its 20 router violations
+have not been rerouted.

@@ -52,7 +52,10 @@ hold -64.4 ps, insertion up to 624.7 ps and flat skew 145.8 ps. Commit
 chain beside its endpoint (the longest link 6.5 um in a probe of the
 legalization, against 73 um), and commit bb0484c puts no repeater on a
 clock net (one on the leg to tap `clk_tap_3` had made the slice 5
-registers late); that routing has not been signed off.
+registers late). With both, the fourth routing reads setup -37.4 ps (TNS
+-184.0 ps) and hold -21.1 ps in the flow's final report, against -133.7
+ps and -51.0 ps, with 20 router violations left (runs/top_routing.rst);
+it has not been through sign-off or the flat timing.
 Figures come from the runs named here and in the table, and
 runs/runs.rst lists the runs.
 
@@ -145,5 +148,6 @@ yosys-smtbmc, yosys-abc and yices.
 | `make checks`, `make checks-selftest` | the project's own checks on the routed levels, and each on its bad input |
 | `make model` | the Murphi models, outside CI |
 | `make prove-wr-fifo-discard` | the proof that the PMU mutants check's one survivor is equivalent (SymbiYosys with yices, about 20 minutes on one core), outside CI |
+| `make prove-survivors` | the proofs that the top mutants check's two survivors are equivalent with `scan_en` low, each beside a fault that must fail: a bank's read gate without its reset term (yosys-abc `dprove` on the model that SymbiYosys writes) and bank request 13 stuck at 1 (`abc pdr` lane by lane, assuming that no `start` or `clear` reaches the read generator while a vector is in its stage); about 8 minutes on one core, outside CI |
 
 Each stage reruns when the content of its inputs changes.
