@@ -49,7 +49,9 @@ Two mutants survive the top's draw (the bars pass):
         in 'read_enable | reset', in the logic of u_pmu5.g_bank[6].u_bank.u_read_gate.ENA
     survivor 28 (all): rtl/pmu_rd_ag.v:226: u_pmu4.u_rd_ag.bank_request[13] stuck at 1
 
-Neither has a test that kills it or a proof that it is equivalent yet.
+Both are equivalent with ``scan_en`` low, the second under one assumption
+on the run control, so no test can kill them. `Mutant survivors of the
+top`_ gives the reasoning and the proofs.
 
 Causes and fixes
 ----------------
@@ -130,3 +132,75 @@ Utilization: the PMU 58.06%, the L 65.69% of its own area (227,946.5
 um2), the top's rows 14.57%; SLVT 0.41% of the PMU's cells, 2.48% of the
 top's, 0.81% flat; every channel between PMUs 9.88 um; IR drop 0.42% in
 the PMU, 5.16% at the top and 5.57% together (limits 1%, 2% and 3%).
+
+Mutant survivors of the top
+---------------------------
+
+``make prove-survivors`` makes both mutants from the current RTL with
+tests/formal/mutate.py, proves each equivalent to the real design with
+``scan_en`` low, and runs each harness on a fault that must fail.
+
+Survivor 16 drops the reset term from the enable of a bank's read gate.
+The read clock loads only the macro's output register, and the macro
+loads it only when ``ren_in`` is high, which is the same ``read_enable``
+that feeds the gate. The reset term therefore reaches no register and
+only clocks the macro idle during reset.
+
+Its harness (tests/formal/survivor_read_gate.sv) runs the real bank and
+the mutant side by side on the macro model, with every input free and
+both starting from zero, and asserts equal ``read_data``. ``abc pdr``
+gave no result in 15 minutes on the two memories, so SymbiYosys only
+writes the model, and yosys-abc proves it with ``&scorr`` and ``dprove
+-r -m -j -F 2 -V 0 -A 8 -E 500``, the settings of the mutants check.
+The fault gives the read gate ``reset`` alone as its enable.
+
+Survivor 28 holds bank request 13 of PMU 4 at 1, so bank 13 reads in
+every cycle. A lane takes a bank's word only in the cycle after its
+grant, and that grant was on the bank named by the lane's stage address,
+so the extra reads change bank 13's output only in cycles when no lane
+uses it. A ``start`` or ``clear`` during a replay would move the stage
+address to a bank that was not granted and let the stale word out, but
+the run control gives neither while a vector is in the stage.
+
+Its harness (tests/formal/survivor_bank_request.sv) drives two read
+crossbars from one read address generator, the second with the request
+of the mutated generator. The other banks give both crossbars the same
+free data, and bank 13 keeps only its output register, which takes one
+free word on a read that both designs make and any word on a read that
+only the mutant makes. The initial state is arbitrary. Reset holds for
+the first two edges and is free afterwards, ``scan_en`` is low, and no
+``start`` or ``clear`` comes while ``stage_valid`` is high. ``abc pdr``
+proves ``rd_valid`` and one lane of ``rd_data`` equal in each of eight
+tasks. The fault drops the ``start`` and ``clear`` assumption, and ``abc
+bmc3`` finds a ``start`` and a ``clear`` with a vector in the stage.
+
+We ran ``nice -n 10 make prove-survivors`` with one process at a time.
+It printed SURVIVORS PASS after 7 minutes 50 seconds:
+
+========  ================  ========  ======  ================================
+survivor  task              expected  time    result
+========  ================  ========  ======  ================================
+16        prove             PASS      134 s   PASS, ``dprove`` 121.6 s
+16        broken_gate       FAIL      15 s    FAIL, counterexample in frame 3
+28        lane0 to lane7    PASS      238 s   PASS, 10 to 54 s per lane
+28        free_start_clear  FAIL      82 s    FAIL, ``same_data`` at step 13
+========  ================  ========  ======  ================================
+
+Two earlier runs failed. The first proved survivor 28 in one task over
+all of ``rd_data``, and PDR passed its 1,500 s limit, after taking 1,156 s
+on the same harness in a trial. We then split that proof by lane. The
+second run stopped on a duplicate assertion label in the fault task, which
+the harness now avoids.
+
+The proofs leave these cases open:
+
+- The ``start`` and ``clear`` assumption is argued from ``pmu_regs`` and
+  not proved. ``start`` comes only at the end of CHECK, which is entered
+  from IDLE, and IDLE is reached only through reset, a failed check or
+  ``stop_done``, which needs the read stage empty. Issue needs RUN, so
+  the stage is empty in IDLE and CHECK, and ``clear`` is ``stop_done``
+  itself.
+- Neither proof covers ``scan_en`` high, which Golmud-PMU interface
+  (Cluster ports) excludes from functional use.
+- The read gate proof starts both banks from zero contents, and the bank
+  request proof covers only the read side of one PMU.

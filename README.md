@@ -148,6 +148,6 @@ yosys-smtbmc, yosys-abc and yices.
 | `make checks`, `make checks-selftest` | the project's own checks on the routed levels, and each on its bad input |
 | `make model` | the Murphi models, outside CI |
 | `make prove-wr-fifo-discard` | the proof that the PMU mutants check's one survivor is equivalent (SymbiYosys with yices, about 20 minutes on one core), outside CI |
-| `make prove-survivors` | the proofs that the top mutants check's two survivors are equivalent with `scan_en` low, each beside a fault that must fail: a bank's read gate without its reset term (yosys-abc `dprove` on the model that SymbiYosys writes) and bank request 13 stuck at 1 (`abc pdr` lane by lane, assuming that no `start` or `clear` reaches the read generator while a vector is in its stage); about 8 minutes on one core, outside CI |
+| `make prove-survivors` | the proofs that the top mutants check's two survivors are equivalent with `scan_en` low, each beside a fault that must fail: a bank's read gate without its reset term (yosys-abc `dprove` on the model that SymbiYosys writes) and bank request 13 stuck at 1 (`abc pdr` lane by lane, assuming that no `start` or `clear` reaches the read generator while a vector is in its stage), about 8 minutes on one core, outside CI |
 
 Each stage reruns when the content of its inputs changes.
