@@ -71,7 +71,7 @@ runs/runs.rst lists the runs.
 | DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing, also in `make signoff` at 0914202); top: lvs passes, routing and drc fail on 2 M6 spacing violations (third routing, commit 0914202) | runs/pmu_signoff.rst, runs/top_signoff.rst |
 | clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing); top: clock slew 75.9 ps and pin slew 482.6 ps at SS (third routing, commit 0914202; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
 | IR drop 3% (PMU share 1%, top 2%) | PMU 0.42%; top 5.16% (VSS), 5.57% together (third routing, commit 0914202; open) | sign-off ir, runs/top_signoff.rst |
-| equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage 100%/100%); top: all passed (22 of 22 gate runs; coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors without a test yet) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage 100%/100%); top: all passed (22 of 22 gate runs; coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
 | setup at SS with OCV, 1.0 GHz, top | -135.9 ps at sign-off (31 endpoints; third routing, commit 0914202; open) | runs/top_signoff.rst |
 | hold at SS and FF, top | -51.0 ps at FF at sign-off (45 endpoints; third routing, commit 0914202; open) | runs/top_signoff.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 180.5 to 277.5 ps at SS routed (96.9 ps, sixth routing; open) | runs/pmu_routing.rst |
@@ -92,8 +92,9 @@ Open:
   late tap `clk_tap_1` at the switch's read counters (both in the clock
   trunk stage); port skew, clock slew and flat skew; a run recorded with
   `--record`.
-- Two mutants of the top's draw survive without a test or a proof
-  (`bank_ram` read gate's reset term, `pmu_rd_ag` bank 13 request).
+- The proof of the top's mutant survivor 28 (`make prove-survivors`)
+  assumes that `start` and `clear` never meet a vector in the read stage,
+  which rests on the run control's states and is not proved.
 - PMU: the clock budget of the specification (pin to flop or macro at
   most 250 ps, spread 40 ps) is missed at 277.5 ps and 96.9 ps; sign-off
   has no check on it.
