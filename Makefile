@@ -67,11 +67,12 @@ check-selftest: build/pmu/5_place.odb
 # SIGN-OFF
 # Both levels to GDS, the whole sign-off of the PMU and then of the top, in
 # every mode, and the project's own checks. Every part runs, and the target
-# fails if any of them failed.
+# fails if any of them failed. Both runs write their figures to
+# runs/signoff.csv (--record).
 signoff: pmu-gds pmu-views top-gds
 	@status=0; \
-	signoff run signoff/pmu.toml -j $(THREADS) || status=1; \
-	signoff run signoff/pmu_cluster.toml -j $(THREADS) || status=1; \
+	signoff run signoff/pmu.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/pmu_cluster.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
