@@ -129,6 +129,56 @@ proc branch_point {source target length} {
     return $best
 }
 
+# ROOT SPOTS
+# The trunk's first-level buffers (the first buffer of every branch and the
+# delay line) stand around the root, each at a spot of its own: row points
+# spot_pitch um apart in x on spot_rows rows of points (1.08 um apart, so
+# that no two rows share a supply rail) north of the root, which stands at
+# the spine's south edge. Fixed side by side at the root, the 40 or so
+# buffers stood in the two rows that share the rail at y = 137.97 um, and
+# drew the top's worst IR drop there (4.65% on VDD and 5.16% on VSS at SS on
+# the third routing, commit 0914202, against 0.27 mV on average). Each
+# buffer takes the free spot nearest the point it drives towards.
+set spot_pitch 5.4
+set spot_columns 5
+set spot_rows 10
+proc root_spots {} {
+    global root_xy spot_pitch spot_columns spot_rows spots_free
+    set spots_free {}
+    lassign $root_xy x0 y0
+    for {set row 0} {$row < $spot_rows} {incr row} {
+        for {set column 0} {$column < $spot_columns} {incr column} {
+            set dx [expr {($column - ($spot_columns - 1) / 2.0) * $spot_pitch}]
+            set spot [nearest_row_point [list [expr {$x0 + $dx}] [expr {$y0 + 1.08 * $row}]]]
+            if {$spot ni $spots_free} {
+                lappend spots_free $spot
+            }
+        }
+    }
+}
+
+proc root_spot {toward} {
+    global spots_free root_xy
+    if {![info exists spots_free]} {
+        root_spots
+    }
+    if {![llength $spots_free]} {
+        return $root_xy
+    }
+    set best 0
+    set best_distance 1e12
+    for {set i 0} {$i < [llength $spots_free]} {incr i} {
+        set d [distance [lindex $spots_free $i] $toward]
+        if {$d < $best_distance - 1e-6} {
+            set best $i
+            set best_distance $d
+        }
+    }
+    set spot [lindex $spots_free $best]
+    set spots_free [lreplace $spots_free $best $best]
+    return $spot
+}
+
 # Every tree cell is fixed on the free site nearest its point before the
 # legalizer runs, so that the legalizer moves the logic and not the tree.
 proc fix_at {inst xy} {
@@ -188,17 +238,41 @@ proc clock_buffer {name master xy input output} {
     return $inst
 }
 
-# Three buffers: at the source, at the branch point and at the target.
+# Three buffers: at a root spot, at the branch point and at the target. The
+# wire from the root to the spot counts in the branch's length.
 proc clock_branch {name net source target length last_master} {
     global branch_cell
+    set spot [root_spot $target]
+    set length [expr {$length - [distance $source $spot]}]
+    set source $spot
     set middle [branch_point $source $target $length]
     set first_net [clock_net ${name}_a_net]
     set second_net [clock_net ${name}_b_net]
     set end_net [clock_net $name]
     clock_buffer ${name}_a $branch_cell $source $net $first_net
+    set first_net [clock_leg ${name}_a1 $first_net $source $middle]
     clock_buffer ${name}_b $branch_cell $middle $first_net $second_net
+    set second_net [clock_leg ${name}_b1 $second_net $middle $target]
     clock_buffer ${name}_c $last_master $target $second_net $end_net
     return [list $end_net [distance $source $middle] [distance $middle $target]]
+}
+
+# A leg longer than leg_limit gets a repeater halfway along it. A leg's wire
+# delay grows with the square of its length, and so does the error of its
+# estimate: on the fourth routing (commit bb0484c) the legs of 215 and
+# 193 um to tap clk_tap_1 took 129.6 and 96.7 ps at FF routed, those of 153
+# and 176 um to u_pmu5 58.4 and 67.6 ps, and the tap arrived later than the
+# clock-tree stage had aligned it on placement estimates.
+set leg_limit 120.0
+proc clock_leg {name net from to} {
+    global branch_cell leg_limit
+    set length [distance $from $to]
+    if {$length <= $leg_limit} {
+        return $net
+    }
+    set output [clock_net ${name}_net]
+    clock_buffer $name $branch_cell [branch_point $from $to $length] $net $output
+    return $output
 }
 
 # TIMING
@@ -286,7 +360,7 @@ proc add_delay_stage {} {
     global delay_nets delay_cell root_xy
     set stage [llength $delay_nets]
     set net [clock_net clk_delay_${stage}_net]
-    clock_buffer clk_delay_$stage $delay_cell $root_xy [lindex $delay_nets end] $net
+    clock_buffer clk_delay_$stage $delay_cell [root_spot $root_xy] [lindex $delay_nets end] $net
     lappend delay_nets $net
 }
 
@@ -511,6 +585,19 @@ proc clock_figures {path title} {
             puts $file $line
         }
     }
+    # The slowest register clock pin, at the slower scene
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $register_pins {
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $pin
+        }
+    }
+    set line [format "register clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
+    puts $line
+    puts $file $line
     close $file
     foreach scene $scenes {
         tee -quiet -append -file $path [list report_clock_latency -scenes $scene -include_internal_latency -digits 1]

@@ -203,6 +203,75 @@ detailed_placement -max_displacement 100
 # ALIGNMENT
 set_propagated_clock [all_clocks]
 
+# LEAF SLEW
+# The specification's clock slew limit is 60 ps at TT. On the fourth routing
+# (commit bb0484c) 24 register clock pins broke it, all on one leaf net of
+# the tree builder: clknet_3_5_0_clk_tap_11, 18 of u_slice4's cfg_rdata
+# registers 61 um across on one BUFx12f, at 75.2 ps routed. On placement
+# estimates they read 71.7 ps at TT and 74 ps at SS: the wire sets this
+# slew, so the slow scene stands in for TT here. A net whose worst register
+# or gate clock pin reads over leaf_slew_limit at the slow scene gets two
+# buffers, each at the centre of one half of its sinks (split across the
+# net's longer side); both halves take the same one stage more. On the
+# fourth routing's tree 8 leaf nets had pins over 50 ps.
+set leaf_slew_limit 50.0
+set leaf_cell BUFx12f_ASAP7_75t_L
+proc split_slow_leaves {} {
+    global leaf_slew_limit leaf_cell
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lappend sinks $iterm
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $leaf_slew_limit && [llength $sinks] >= 2} {
+            lappend slow [list $net $sinks $worst]
+        }
+    }
+    set index 0
+    foreach item $slow {
+        lassign $item net sinks worst
+        set points [lmap iterm $sinks { list $iterm {*}[box_centre [[$iterm getInst] getBBox]] }]
+        set xs [lmap p $points { lindex $p 1 }]
+        set ys [lmap p $points { lindex $p 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -real -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+            set name clk_leaf_$index
+            incr index
+            set output [clock_net ${name}_net]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] $name]
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $output
+            foreach point $part {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            set x [mean [lmap p $part { lindex $p 1 }]]
+            set y [mean [lmap p $part { lindex $p 2 }]]
+            $inst setLocation [expr {[$block micronsToDbu $x] - [[$inst getMaster] getWidth] / 2}] [$block micronsToDbu $y]
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "leaf slew: %s, %d sinks, %.1f ps at the slow scene, split in two" [$net getName] [llength $sinks] $worst]
+    }
+    return [llength $slow]
+}
+if {[split_slow_leaves]} {
+    detailed_placement -max_displacement 100
+}
+
 clock_tap_registers
 set gate_registers {}
 foreach net $tap_nets {

@@ -20,10 +20,14 @@ set max_slew 150
 # in the 9th the router grew from 18 to 45 GB within 5 minutes, and with
 # another route beside it the machine ran out of memory and stopped it.
 set route_iterations 8
-# The reroute of the last violations stops before its first stubborn-tiles
-# iteration (the 6th): on the 60 violations of the route above, its
-# violations went 132, 89, 69, 61, 61, and in the 6th the router grew from
-# 22 to 47 GB in four minutes and the machine stopped it.
+# The reroutes of the last violations (route_fix.tcl, eco_fix.tcl) end
+# after the iteration numbered fix_iterations, so they run six, the last
+# being the first stubborn-tiles iteration. On the 60 violations of an
+# earlier route the violations went 132, 89, 69, 61, 61, and in the sixth the
+# router grew from 22 to 47 GB in four minutes and the machine stopped it.
+# The reroute after the fourth routing's ECO route (commit 5c8dc00), with
+# two smaller runs beside it, went 379, 112, 79, 28, 28 and 0 in its sixth,
+# at a peak of 25.8 GB.
 set fix_iterations 5
 # The switch's read FIFOs (two of 12 entries of 256 bits, read through
 # 12-to-1 multiplexers) crowd the vertical layers in the west spine once the
