@@ -79,6 +79,11 @@ cluster, all rerouted  0914202 final        -133.7     -1,024.3     -51.0    0  
 cluster, make signoff  0914202 sign-off     -135.9     -1,025       -51.0    0        2      SIGNOFF FAIL, top_signoff.rst
 pmu, make signoff      0914202 sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 28 checks
 cluster, cell delays   bb0484c final        -37.4      -184.0       -21.1    0        20     flow report; no sign-off yet
+cluster, rerouted      5c8dc00 final        -35.1      -131.9       -21.1    0        0      25 nets, 6 iterations, 50 min
+cluster, make signoff  5c8dc00 sign-off     -35.0      -96.8        -18.9    0        0      SIGNOFF FAIL, top_signoff.rst
+pmu, make signoff      5c8dc00 sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 27 checks
+cluster, trunk rework  54a6056 clock tree   -2.5       -2.5         +9.8     \-       \-     6,884 hold buffers, 4.50%
+cluster, trunk rework  54a6056 global route -41.3      -145.7       -36.7    0        \-     repaired; -42.6/-19.6 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -181,3 +181,48 @@ hold WNS, SS and FF            -5.9, -8.2 ps    +10.1, +9.9 ps
 
 The ordering removed 6 buffers of old links left without a load and
 added 26 repeaters.
+
+Trunk rework: spots, leg repeaters and leaf slew
+------------------------------------------------
+
+The third and fourth routings left three misses in the trunk stage:
+the top's worst IR drop on the row of the trunk's first buffers, the
+tap ``clk_tap_1`` later at routing than the stage had aligned it, and
+24 register clock pins over the clock slew limit on one leaf net. Commit
+54a6056 changes the stage:
+
+- The first buffer of every branch and each buffer of the delay line
+  take a spot of their own round the root (5 columns 5.4 um apart on 10
+  rows of points 1.08 um apart, so that no two rows share a rail), the
+  free spot nearest the point each drives towards. On the fourth
+  routing's tree, 45 such buffers stood in the four rows at y = 137.7
+  to 138.51 um; with the spots, 4 or 5 stand in each of 10 rows from
+  y = 137.97 to 147.69 um.
+- Every trunk leg over 120 um gets a repeater halfway. A leg's wire
+  delay grows with the square of its length, and so does the error of
+  its estimate: on the fourth routing the legs of 215 and 193 um to
+  ``clk_tap_1`` took 129.6 and 96.7 ps at FF, those of 153 and 176 um
+  to ``u_pmu5`` 58.4 and 67.6 ps.
+- A leaf net whose worst register or gate clock pin reads over 50 ps at
+  SS on placement estimates gets two buffers, one at the centre of each
+  half of its sinks. The 24 pins over 60 ps at TT on the fourth routing
+  (all on ``clknet_3_5_0_clk_tap_11``, 75.2 ps routed) read 71.7 ps at
+  TT and 74 ps at SS on placement estimates: the wire sets this slew,
+  so SS stands in for TT. Eight leaf nets were split.
+
+On the fourth routing's placement (the clock-tree stage by `make` in a
+second build folder; the global route of the same tree in a scratch
+folder, 4 threads):
+
+================================= ================ ================
+clock tree and global route       fourth routing   commit 54a6056
+================================= ================ ================
+hold buffers after the tree       7,708 (5.02%)    6,884 (4.50%)
+register clock pin slew, SS, est. 74 ps            46.9 ps
+GR, clock alone: PMU pin skew SS  29.8 ps          8.8 ps
+GR, clock alone: flat skew SS/FF  100.6/71.2 ps    98.6/63.5 ps
+GR, full route: PMU pin skew SS   118.0 ps         11.1 ps
+GR, full route: flat skew SS/FF   188.9/149.3 ps   107.9/74.7 ps
+GR before repair: setup WNS       -63.4 ps         -42.6 ps
+GR before repair: hold WNS        -82.0 ps         -19.6 ps
+================================= ================ ================

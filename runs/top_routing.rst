@@ -278,3 +278,15 @@ counter ``u_switch/g_read[1].count[0]`` (-21.1 ps, behind the late tap
 ``clk_tap_1``) and the slice 5 registers (-8.6 ps). This routing has not
 been through sign-off or the flat timing, and its 20 router violations
 have not been rerouted.
+Reroute after the ECO route
+---------------------------
+
+Commit 5c8dc00 adds a stage after the route that follows the ECO
+(flow/common/eco_fix.tcl, database 9_fix.odb): the signal nets named in
+the ECO route's violations lose their wires, get new guides and are routed
+again with the rest in place, as the reroute after the first detailed
+route does. On the fourth routing its 25 nets went 379, 112, 79, 28, 28
+and 0 violations in iterations 0 to 5 (about 50 min at 8 threads, peak
+25.8 GB; the first two iterations, 13 min each, cover the whole top), with
+0 antenna violations. The final database of the fourth routing is built
+from 9_fix.odb.

@@ -204,3 +204,77 @@ The proofs leave these cases open:
   (Cluster ports) excludes from functional use.
 - The read gate proof starts both banks from zero contents, and the bank
   request proof covers only the read side of one PMU.
+
+Second whole run: the fourth routing
+====================================
+
+We ran ``make signoff THREADS=7`` at commit 5c8dc00, in a checkout with
+no local change. The route after the ECO of the fourth routing (commits
+15d2052 and bb0484c) had left 20 violations, and that commit's new stage
+routed them again to 0 (runs/top_routing.rst). The PMU's route after the
+ECO ran once more before the target, since its script had changed, and
+gave a database identical to the one before, so no later PMU stage ran.
+Inside the target no flow stage ran. The PMU took about 14 minutes. The
+top took 66 (drc 3,963 s, routing 1,925 s), and the project's checks
+ended within the hour after it. A clock-tree run of the next commit ran beside it in its
+own build folder; it was paused while the top's routing check ran.
+
+The PMU gave **SIGNOFF PASS** (27 checks; record, now written by
+``--record``, is not judged). The top gave **SIGNOFF FAIL**, and each
+failure was a pending row left over from the third routing:
+
+=========== ======= ==========================================================
+check       result  cause
+=========== ======= ==========================================================
+routing     FAIL    only its pending row, now removed: the routing is clean
+drc         FAIL    only its pending row, now removed: clean on 570 of the
+                    2,850 windows
+record      FAIL    only its pending row, now removed: 15 figures written
+                    to runs/signoff.csv
+electrical  open    211 pins over 320 ps at SS, 6 at TT, 5 at FF: the
+                    slices' read-chain nets between neighbouring slices
+                    (110 to 127 um, AO21x1 drivers; ``repeater_163/A``
+                    423.2 ps, ``u_slice2/_3693_/A`` 397.7 ps)
+slack       open    setup -31.6 ps at SS (9 endpoints, the switch's
+                    read-FIFO clock gate enables), output setup -35.0 ps
+                    (``scan_out[32]``), hold -18.9 ps at FF (33 endpoints,
+                    ``vec_rd1_ready`` to ``u_switch/g_read[1].count[0]``)
+clocks      open    port skew 90.3 ps at FF (limit 50 ps, 30 of 1,610 port
+                    registers), clock slew 75.2 ps at TT (24 pins on
+                    ``clknet_3_5_0_clk_tap_11``)
+ir          open    4.91% on VDD and 4.99% on VSS (limit 2%), at the
+                    trunk's first-level buffers by the root
+=========== ======= ==========================================================
+
+The other 23 checks passed, structure and crossings among them.
+
+The project's checks, in the same target:
+
+============================== =============== =============== ========
+figure                         third routing   fourth routing  limit
+============================== =============== =============== ========
+flat setup WNS, SS             -140.9 ps       -31.6 ps        >= 0
+flat hold WNS, SS / FF         -46.8 / -64.4   -40.3 / -34.8   >= 0
+flat insertion, SS             478.9-624.7 ps  469.3-617.3 ps  <= 600
+flat skew, SS / FF             145.8 / 140.8   148.0 / 145.2   <= 100
+hold-buffer share, flat        4.7%            4.7%            < 10%
+shift setup WNS, SS            -208.1 ps       -205.8 ps       >= 0
+IR drop, top / together        5.16 / 5.57%    4.99 / 5.41%    2 / 3%
+scan shift                     88 chains pass  88 chains pass
+four-state reset               pass            pass
+============================== =============== =============== ========
+
+Utilization, SLVT shares and channels are unchanged: PMU 58.06%, L
+65.69%, SLVT 0.41%, 2.48% and 0.81%, channels 9.88 um. The shift setup
+miss is ``scan_en`` timed against the crossing's 1 ns bound, because the
+flat script lifts the case on ``scan_en``; sign-off holds it.
+
+The electrical misses come from the route after the ECO. It destroys
+every wire and routes again from the guides, after it has planned its
+repeaters on the extraction of the route before it. Nets routed longer
+this time get no repeater, and where a repeater stands halfway, an
+AO21x1 still drives the first half. No stage repairs slew after that
+route.
+
+Commit 54a6056 answers the clock and IR misses in the clock-tree stage
+(runs/top_clock_tree.rst). It has not yet been routed or signed off.

@@ -16,46 +16,43 @@ the south edge, logic between them and the port edge on the north side
 (sixth routing, built by `make`, runs/pmu_routing.rst). The placed cluster
 on its L outline, with the spine's crowded row spread by a partial
 blockage during global placement, is in runs/pmu_cluster_place.png, and
-the routed cluster of the third routing (commit 0914202: eight PMUs as
+the routed cluster of the fourth routing (commit 5c8dc00: eight PMUs as
 abstracts, the head column on the west, the spine between the arms) in
 runs/pmu_cluster_final.png.*
 
 ## Status
 
-**The design is not signed off.** A whole `make signoff` has run at
-commit 0914202 (runs/top_signoff.rst): the PMU gives **SIGNOFF PASS**
-and the top **SIGNOFF FAIL**. The RTL is frozen at commit b2b38c9
-(doc/specification.rst, RTL freeze, with the measured outlines).
+**The design is not signed off.** The latest whole `make signoff` ran at
+commit 5c8dc00 on the fourth routing of the top (runs/top_signoff.rst):
+the PMU gives **SIGNOFF PASS** and the top **SIGNOFF FAIL**. The RTL is
+frozen at commit b2b38c9 (doc/specification.rst, RTL freeze, with the
+measured outlines).
 
-PMU: **SIGNOFF PASS** (28 checks; figures in runs/signoff.csv) on its
+PMU: **SIGNOFF PASS** (27 checks; figures in runs/signoff.csv) on its
 sixth routing, built by `make pmu-gds pmu-views` at commit 3a7448a with
 no step by hand (runs/pmu_routing.rst, runs/pmu_signoff.rst), again from
 an empty build folder at commit f1417b2, and again inside `make signoff`
-at commit 0914202. Setup is +3.7 ps and hold +4.3 ps; IR drop 0.42% of
-the partition's 1%.
+at commits 0914202 and 5c8dc00. Setup is +3.7 ps and hold +4.3 ps; IR
+drop 0.42% of the partition's 1%.
 
-Top: built by `make top-gds` on the sixth routing's views, its third
-routing is the first to reach a final database and GDS (commit 0914202,
-runs/top_routing.rst). The route after the ECO now routes every net again
-from its guides once its new cells are legalized: the incremental route
-had stopped twice on DRT-1231. It ends with 2 violations (M6 spacing to
-VDD) in 84 minutes. The top's sign-off fails on electrical (pin slew on
-the ECO's delay-cell chains), ir (4.65% and 5.16% against 2%, on the row
-that holds the trunk's first buffers), drc and routing (the same two M6
-violations), record (no recorded run yet), and slack (setup -135.9 ps,
-hold -51.0 ps) and clocks (port skew 88.4 ps against 50 ps, clock slew
-75.9 ps against 60 ps), with the missing [[allow]] and [[crossing]]
-entries for structure and crossings since added (commits 0a8a071 and
-7b314fb; both pass on the same netlist). Flat timing: setup -140.9 ps,
-hold -64.4 ps, insertion up to 624.7 ps and flat skew 145.8 ps. Commit
-15d2052 counts the delay cells at their measured delay and keeps each
-chain beside its endpoint (the longest link 6.5 um in a probe of the
-legalization, against 73 um), and commit bb0484c puts no repeater on a
-clock net (one on the leg to tap `clk_tap_3` had made the slice 5
-registers late). With both, the fourth routing reads setup -37.4 ps (TNS
--184.0 ps) and hold -21.1 ps in the flow's final report, against -133.7
-ps and -51.0 ps, with 20 router violations left (runs/top_routing.rst);
-it has not been through sign-off or the flat timing.
+Top: built by `make top-gds` on the sixth routing's views. Its fourth
+routing (commits 15d2052 and bb0484c: delay cells counted at their
+measured delay and kept beside their endpoints, no repeater on a clock
+net) has its last 20 router violations routed again to none by a stage
+after the route that follows the ECO (commit 5c8dc00,
+runs/top_routing.rst). At sign-off it fails only on pending rows left
+from the third routing (routing, drc and record, now removed: the
+routing is clean, drc is clean on its windows, and its figures are in
+runs/signoff.csv), and stays open on slack (setup -31.6 ps, output setup
+-35.0 ps at `scan_out[32]`, hold -18.9 ps), clocks (port skew 90.3 ps
+against 50 ps, clock slew 75.2 ps against 60 ps), ir (4.99% against 2%)
+and electrical (211 pins over the slew limit at SS on read-chain nets
+between slices). Flat timing: setup -31.6 ps, hold -40.3 ps, insertion
+up to 617.3 ps and flat skew 148.0 ps. Commit 54a6056 reworks the clock
+trunk (first-level buffers spread over ten rows, a repeater on every leg
+over 120 um, slow leaf nets split): at global route before repair, hold
+-19.6 ps against -82.0 ps and flat skew 107.9 ps against 188.9 ps at SS
+(runs/top_clock_tree.rst). It has not been detailed-routed.
 Figures come from the runs named here and in the table, and
 runs/runs.rst lists the runs.
 
@@ -68,30 +65,28 @@ runs/runs.rst lists the runs.
 | 53% utilization in the partition | 51.4% placed, 58.1% routed in the sixth routing (130.5 x 132.0 um) | runs/pmu_routing.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +3.7 ps at sign-off of the sixth routing by `make` (commit 3a7448a) | sign-off slack, runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +4.3 ps (sign-off of the sixth routing, all corners and modes) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing, also in `make signoff` at 0914202); top: lvs passes, routing and drc fail on 2 M6 spacing violations (third routing, commit 0914202) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing); top: clock slew 75.9 ps and pin slew 482.6 ps at SS (third routing, commit 0914202; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| IR drop 3% (PMU share 1%, top 2%) | PMU 0.42%; top 5.16% (VSS), 5.57% together (third routing, commit 0914202; open) | sign-off ir, runs/top_signoff.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing, also in `make signoff` at 5c8dc00); top: routing, drc and lvs pass (fourth routing, `make signoff` at 5c8dc00) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing); top: clock slew 75.2 ps at TT and pin slew 423.2 ps at SS, 211 pins (fourth routing, commit 5c8dc00; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| IR drop 3% (PMU share 1%, top 2%) | PMU 0.42%; top 4.99% (VSS), 5.41% together (fourth routing, commit 5c8dc00; open) | sign-off ir, runs/top_signoff.rst |
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage 100%/100%); top: all passed (22 of 22 gate runs; coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| setup at SS with OCV, 1.0 GHz, top | -135.9 ps at sign-off (31 endpoints; third routing, commit 0914202; open) | runs/top_signoff.rst |
-| hold at SS and FF, top | -51.0 ps at FF at sign-off (45 endpoints; third routing, commit 0914202; open) | runs/top_signoff.rst |
+| setup at SS with OCV, 1.0 GHz, top | -31.6 ps at sign-off, -35.0 ps at output `scan_out[32]` (fourth routing, commit 5c8dc00; open) | runs/top_signoff.rst |
+| hold at SS and FF, top | -18.9 ps at FF at sign-off (33 endpoints; fourth routing, commit 5c8dc00; open) | runs/top_signoff.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 180.5 to 277.5 ps at SS routed (96.9 ps, sixth routing; open) | runs/pmu_routing.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 478.9 to 624.7 ps at SS (third routing, commit 0914202; open); PMU pins 275.2 to 305.0 ps at global route (commit cf60320) | runs/top_signoff.rst, runs/top_routing.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 469.3 to 617.3 ps at SS (fourth routing, commit 5c8dc00; open); PMU pins 289.5 to 298.3 ps at global route, clock routed alone (commit 54a6056) | runs/top_signoff.rst, runs/top_routing.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
-| flat skew at most 100 ps | 145.8 ps at SS and 140.8 ps at FF, flat timing of the third routing (commit 0914202; open) | runs/top_signoff.rst |
-| hold buffers under 10% of cell area | 4.7% flat (PMU 4.7%, top 4.6%), flat timing of the third routing (commit 0914202) | runs/top_signoff.rst |
+| flat skew at most 100 ps | 148.0 ps at SS and 145.2 ps at FF, flat timing of the fourth routing (commit 5c8dc00; open) | runs/top_signoff.rst |
+| hold buffers under 10% of cell area | 4.7% flat (PMU 4.7%, top 4.6%), flat timing of the fourth routing (commit 5c8dc00) | runs/top_signoff.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
-| SLVT at most 32% of cells | PMU 0.41%, top 2.48%, flat 0.81% (third routing, commit 0914202) | scripts/utilization.tcl, runs/top_signoff.rst |
+| SLVT at most 32% of cells | PMU 0.41%, top 2.48%, flat 0.81% (fourth routing, commit 5c8dc00) | scripts/utilization.tcl, runs/top_signoff.rst |
 
 Open:
-- Top: a signed-off routing. The route after the ECO with commits
-  15d2052 and bb0484c (delay cells counted at their measured delay and
-  kept beside their endpoints, no repeater on a clock net) has not yet
-  been signed off; the slew of two trunk legs; the two M6 violations it
-  left before; IR drop on the row of the trunk's first buffers, and the
-  late tap `clk_tap_1` at the switch's read counters (both in the clock
-  trunk stage); port skew, clock slew and flat skew; a run recorded with
-  `--record`.
+- Top: a signed-off routing. The trunk rework of commit 54a6056 (IR drop
+  at the root, port skew and the late tap `clk_tap_1`, clock slew) has
+  reached global route only; the slice read-chain nets that the route
+  after the ECO leaves over the pin slew limit need a repair after that
+  route; the switch's read-FIFO clock gate enables (-31.6 ps) and the
+  `scan_out[32]` wire (-35.0 ps) miss setup; flat skew and insertion.
 - The proof of the top's mutant survivor 28 (`make prove-survivors`)
   assumes that `start` and `clear` never meet a vector in the read stage,
   which rests on the run control's states and is not proved.
@@ -106,12 +101,12 @@ Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, placement, macros, grid, power, lvs,
-corners, parasitics, sdc, constrained, exceptions, levels and goals
-(`make signoff` at commit 0914202), with structure and crossings passing
-since commit 7b314fb. The project's own checks (flat timing, utilization,
+corners, parasitics, sdc, constrained, exceptions, levels, goals,
+structure, crossings, routing, drc and record (`make signoff` at commit
+5c8dc00). The project's own checks (flat timing, utilization,
 scan shift, four-state reset) exist and each fails on its bad input
 (`make checks-selftest`). On the final netlists the scan shift passes
-through all 8 chains of the PMU and all 80 of the top (third routing),
+through all 8 chains of the PMU and all 80 of the top (fourth routing),
 and no control output is unknown after reset.
 
 ## Layout of the repository
@@ -142,7 +137,7 @@ yosys-smtbmc, yosys-abc and yices.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
-| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, extraction) |
+| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, at the top a reroute of that route's last violations, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and every one of the project's own checks (`make -k checks`) |
