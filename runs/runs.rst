@@ -84,6 +84,7 @@ cluster, make signoff  5c8dc00 sign-off     -35.0      -96.8        -18.9    0  
 pmu, make signoff      5c8dc00 sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 27 checks
 cluster, trunk rework  54a6056 clock tree   -2.5       -2.5         +9.8     \-       \-     6,884 hold buffers, 4.50%
 cluster, trunk rework  54a6056 global route -41.3      -145.7       -36.7    0        \-     repaired; -42.6/-19.6 before
+cluster, trunk rework  54a6056 repaired     +3.8       0            -46.8    0        0      cell swaps on the routed block
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

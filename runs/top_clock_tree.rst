@@ -225,4 +225,19 @@ GR, full route: PMU pin skew SS   118.0 ps         11.1 ps
 GR, full route: flat skew SS/FF   188.9/149.3 ps   107.9/74.7 ps
 GR before repair: setup WNS       -63.4 ps         -42.6 ps
 GR before repair: hold WNS        -82.0 ps         -19.6 ps
+routed, before repair: setup WNS  -141.4 ps        -144.8 ps
+routed, before repair: setup TNS  -14,982.9 ps     -3,717.1 ps
+routed, after swaps: setup WNS    -37.3 ps         +3.8 ps
+routed, after swaps: hold WNS     -104.2 ps        -46.8 ps
+router violations after reroute   0                0
 ================================= ================ ================
+
+The routed rows of commit 54a6056 come from its run by `make` in the
+second build folder: the detailed route left 6 violations after its 8
+iterations, the reroute of their 8 nets left none, and the repair by
+cell swaps on the routed block (flow/common/eco.tcl) gave the figures
+above, in the flow's own extraction. Its worst hold endpoints are the
+slice 0 registers behind ``u_pmu0``'s read data (-46.8 ps), which the
+route after the ECO gives delay cells. That route was stopped in its
+second iteration at the end of the working session, so this commit has no
+final database, sign-off or flat timing yet.

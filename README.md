@@ -52,7 +52,10 @@ up to 617.3 ps and flat skew 148.0 ps. Commit 54a6056 reworks the clock
 trunk (first-level buffers spread over ten rows, a repeater on every leg
 over 120 um, slow leaf nets split): at global route before repair, hold
 -19.6 ps against -82.0 ps and flat skew 107.9 ps against 188.9 ps at SS
-(runs/top_clock_tree.rst). It has not been detailed-routed.
+(runs/top_clock_tree.rst). Routed and repaired by cell swaps, it reads
+setup +3.8 ps and hold -46.8 ps in the flow's report, against -37.3 ps
+and -104.2 ps on the fourth routing; its route after the ECO, sign-off
+and flat timing have not run.
 Figures come from the runs named here and in the table, and
 runs/runs.rst lists the runs.
 
@@ -83,7 +86,8 @@ runs/runs.rst lists the runs.
 Open:
 - Top: a signed-off routing. The trunk rework of commit 54a6056 (IR drop
   at the root, port skew and the late tap `clk_tap_1`, clock slew) has
-  reached global route only; the slice read-chain nets that the route
+  reached the repair on the routed block, not the route after the ECO
+  nor sign-off; the slice read-chain nets that the route
   after the ECO leaves over the pin slew limit need a repair after that
   route; the switch's read-FIFO clock gate enables (-31.6 ps) and the
   `scan_out[32]` wire (-35.0 ps) miss setup; flat skew and insertion.
