@@ -164,7 +164,7 @@ review of the plan. Each is listed until a test covers it.
   an idle stream's FIFO, but the bench passes with a count two short,
   because AHB route writes cannot land in the cycles that matter.
 - The fabric half of the AHB crossing waits for a cleared acknowledge
-  before it launches after a reset. Our analysis gives that register no
+  before it launches after a reset. The analysis gives that register no
   margin, and no bench run fails without it.
 - A halted read side still starts a pass, so U reaches 4 on a halted PMU
   and the test for bit 14 of the configuration read data rests on that.

@@ -647,14 +647,14 @@ macros and cells                                                      8094
 core at 53%                                                           15272
 ============================================================ ======== ==========
 
-A square of 123.6 um would do, and we plan 125 x 125 um (15625 um2). This
+A square of 123.6 um would do, and the plan takes 125 x 125 um (15625 um2). This
 gives 51.8% with the estimate, or about 190 um2 (5% of the cells) before
 53% is reached.
 
 - Scan costs 0.073 um2 a flop over ``DFFHQNx1``, about 310 um2 in all.
 - The macro inputs need 50 ps of hold at every corner, and the macro has
   only a typical timing view, which sign-off derates by 10%. The 2304 macro
-  inputs mostly sit behind a crossbar or the conflict grant, so we plan on
+  inputs mostly sit behind a crossbar or the conflict grant, so the plan is for
   fewer than two delay cells per input on average.
 - Hold buffers must stay under 10% of the standard-cell area (360 um2). The
   estimate is 260 um2 (7.2%), and the input port registers add about
@@ -819,7 +819,7 @@ group      budget   clock              uncertainty    left inside (ps)
 - An input uses it for the input buffer, the wire and the setup of the port
   register, about 120 ps with the same offset.
 - The port registers of each interface must sit within the sign-off
-  port-skew limit of their mean arrival. We hold them within 30 ps, so the
+  port-skew limit of their mean arrival. They are held within 30 ps, so the
   head's port registers share one branch of the tree.
 - The minimum input delay is 0, so an input may change right at the mean
   arrival. With the register clocked up to 30 ps later, a hold of about
@@ -854,7 +854,7 @@ top, from the bumps          2%           14 mV
 total                        3%           21 mV
 ============================ ============ =====================
 
-The drop is taken at 2.0 mW per macro, 256 mW for 128 macros. We allow
+The drop is taken at 2.0 mW per macro, 256 mW for 128 macros. The budget allows
 150 mW for the logic (about 0.6 uW a cell for 240,000 cells at 1 GHz), an
 estimate that the workload's power run replaces. The cluster then draws
 about 0.41 W, 0.58 A per rail, over 0.204 mm2, an average of 2.0 W/mm2.
@@ -875,14 +875,14 @@ The top is fed from bumps on M9.
 The sign-off tool's ASAP7 notes give 1.3% of drop at 1.6 W/mm2 with each
 rail's bumps 50 um apart. The drop grows with the power density and with
 the square of the pitch, so over a PMU at 3.1 W/mm2 a 50 um pitch would
-give about 2.5% and a 40 um pitch about 1.6%. We plan 40 um, which keeps
+give about 2.5% and a 40 um pitch about 1.6%. The plan takes 40 um, which keeps
 the top within its 2%.
 
 
 Test
 ----
 
-The design has full scan, inserted by our own script: every flop is swapped
+The design has full scan, inserted by the project's own script: every flop is swapped
 for the ``SDFH`` scan flop of its flavour, and chains are stitched by
 location after global placement. Each chain holds flops of one clock domain
 only and at most 1000 of them, and no chain ends on the first stage of a

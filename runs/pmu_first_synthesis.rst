@@ -13,7 +13,7 @@ The plan estimates 28,000 cells a PMU and accepts 8 to 16 banks. Sixteen
 banks come within 0.4% of the estimate and give the 128 macros of the
 cluster. Eight banks would remove half the macros, most of the bank-side
 crossbar and a quarter of the flops, and would stop stride-2 patterns from
-running at the full rate. We keep 16.
+running at the full rate. The design keeps 16.
 
 The stock ASAP7 adder map turned every 32-bit event counter into a chain of
 64 half adders. The placed PMU then missed by 389 ps on those counters

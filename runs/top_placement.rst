@@ -22,7 +22,7 @@ ended on a head read FIFO or on the configuration response register:
    u_switch/g_read[1].g_entry[5].word[240]$_DFF_P_/D   931.95 1539.55 -607.60 (VIOLATED)
 
 Both merges were combinational from the PMU's output register through all
-eight slices into the head. We used the reserved spine register (each
+eight slices into the head. The reserved spine register came into use (each
 slice registers its PMU's read vector) and placed again:
 
 .. code-block:: text
@@ -86,7 +86,28 @@ Three classes remain, over 377 endpoints:
   and to take the grant from registered state only.
 - The same counters from the slices' event registers, about 600 um away.
 
-These stand in signoff/pending with the figure.
+The two router classes went with the router's registered event inputs
+(commit ca08ab1) and the scan-enable class with the scan enable held at 0
+in the functional mode (runs/top_clock_tree.rst).
+
+Later placements
+----------------
+
+The placed setup figure now meets the placement target of about 50 ps
+from the 1.0 ns period (placement rows of runs/runs.rst):
+
+.. code-block:: text
+
+   commit   placement                         setup WNS   TNS     hold WNS
+   ca08ab1  router inputs registered          +4.9 ps     0       +10.4 ps
+   3c2089c  blockage of 30% (by hand)         +0.9 ps     0       -15.0 ps
+   e28929d  blockage of 30% (by make)         +6.2 ps     0       -17.1 ps
+
+The last row is build/pmu_cluster/place_timing.txt of the placement that
+the fourth routing and the trunk rework (commit 54a6056) both start from;
+its content stamp matches the inputs at commit e28929d. It is read at SS
+and FF with ideal clocks and before hold repair; the hold figure is
+repaired in the clock-tree stage.
 
 Not done at this stage: clock tree, hold repair, routing, the power
 analysis. The top's own utilization is not a target.

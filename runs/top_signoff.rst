@@ -1,7 +1,7 @@
 Top sign-off: first whole run
 =============================
 
-We ran ``make signoff THREADS=8`` at commit 0914202, in a checkout with no
+``make signoff THREADS=8`` ran at commit 0914202, in a checkout with no
 local change, on the build folder that the same commit's flow runs had
 filled. Every stage's input stamps matched, so no flow stage ran again:
 the target went straight to ``signoff run signoff/pmu.toml``, then
@@ -174,7 +174,7 @@ proves ``rd_valid`` and one lane of ``rd_data`` equal in each of eight
 tasks. The fault drops the ``start`` and ``clear`` assumption, and ``abc
 bmc3`` finds a ``start`` and a ``clear`` with a vector in the stage.
 
-We ran ``nice -n 10 make prove-survivors`` with one process at a time.
+``nice -n 10 make prove-survivors`` ran with one process at a time.
 It printed SURVIVORS PASS after 7 minutes 50 seconds:
 
 ========  ================  ========  ======  ================================
@@ -188,7 +188,7 @@ survivor  task              expected  time    result
 
 Two earlier runs failed. The first proved survivor 28 in one task over
 all of ``rd_data``, and PDR passed its 1,500 s limit, after taking 1,156 s
-on the same harness in a trial. We then split that proof by lane. The
+on the same harness in a trial. That proof was then split by lane. The
 second run stopped on a duplicate assertion label in the fault task, which
 the harness now avoids.
 
@@ -208,7 +208,7 @@ The proofs leave these cases open:
 Second whole run: the fourth routing
 ====================================
 
-We ran ``make signoff THREADS=7`` at commit 5c8dc00, in a checkout with
+``make signoff THREADS=7`` ran at commit 5c8dc00, in a checkout with
 no local change. The route after the ECO of the fourth routing (commits
 15d2052 and bb0484c) had left 20 violations, and that commit's new stage
 routed them again to 0 (runs/top_routing.rst). The PMU's route after the
