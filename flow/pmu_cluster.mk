@@ -168,14 +168,17 @@ $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
 		flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
 		$(CLUSTER_BUILD)/logs/9_eco_route.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
-# The route after the ECO leaves a few violations; their nets are routed
-# again (flow/common/eco_fix.tcl), again on DRT-1231 as above.
+# The route after the ECO leaves a few violations and pins over the slew
+# limit: the drivers of those pins get stronger twins, and their nets and the
+# violations' are routed again (flow/common/eco_fix.tcl), again on DRT-1231 as
+# above. A session of its own first extracts the route.
 $(CLUSTER_BUILD)/stamps/eco_fix: $(CLUSTER_BUILD)/9_eco_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_route_drc.rpt $(CLUSTER_BACK) \
 		$(CLUSTER_ROOT)/flow/common/eco_fix.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
 		$(CLUSTER_ROOT)/flow/common/route_pins.tcl)
 
 $(CLUSTER_BUILD)/9_fix.odb: $(CLUSTER_BUILD)/stamps/eco_fix
+	export ECO_FIX_PHASE=extract; $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_fix_extract.log $(CLUSTER_ROOT)/flow/common/eco_fix.tcl
 	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
 		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
 		flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \

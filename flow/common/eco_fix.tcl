@@ -16,10 +16,227 @@ set_thread_count $::env(FLOW_THREADS)
 # first detailed route. This stage differs from that one in its files and
 # in its fillers: the ECO put cells on SLVT and RVT, and the filler placer
 # fills beside each with cells of its own implant (DPL-0050 without them).
+#
+# PIN SLEW AFTER THE ECO
+# The route after the ECO routes every net again after its repeater plan is
+# made, and nothing judged slew on that route. On the top's fourth routing
+# (commit 5c8dc00) 211 pins in 136 nets read over the 320 ps limit at SS,
+# most of them on the slices' read-chain nets between neighbouring slices
+# (AO21x1, INVx1 and OAI21x1 drivers; repeater_163/A 423.2 ps, the first half
+# of a net that its repeater had cut in two). A probe on that database,
+# timing the same parasitics with the drivers swapped in the timer alone,
+# put each driver on its next stronger twin (AO21x1 to AO21x2, INVx1 to
+# INVx2) and left 20 pins over the limit, 6 of them behind OAI21x1, which
+# has no stronger twin. So this stage first times the routed database on
+# its own extraction (written by a session of its own, since extraction
+# drops the router's patch wires), moves each driver of a pin over
+# slew_limit to its next stronger twin of the same flavour, or where there is
+# none to its SLVT twin, for up to slew_rounds rounds, and takes a swap back
+# where it leaves a hold miss. Clock nets are left alone: their buffers are
+# the trunk's. Only the swapped cells move in the legalizer, and their nets
+# are routed again with the nets of the routing violations. A net that no
+# twin brings under the limit gets a buffer beside its driver.
+if {[info exists ::env(ECO_FIX_PHASE)] && $::env(ECO_FIX_PHASE) eq "extract"} {
+    read_db $build/9_eco_route.odb
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build/eco_fix_start.spef
+    exit
+}
+# The limit less a margin for the routes that change here.
+set slew_limit 305.0
+set slew_rounds 3
+# Drives of a twin, weakest first; fractional drives are barred in repair.
+set slew_drives {1 2 3 4 5 6 8 10 12 16}
+
 read_db $build/9_eco_route.odb
+set kit_vts {LVT SLVT RVT}
+kit_read_corners $view_libs
+read_spef -corner SS $build/eco_fix_start.spef
+read_spef -corner FF $build/eco_fix_start.spef
+set ::clock_tree_built 1
+flow_read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
 set block [ord::get_db_block]
+set db [ord::get_db]
+file delete $build/eco_fix_timing.txt
+flow_stage_summary $build/eco_fix_timing.txt "after the route after the ECO"
+
+# The next stronger twin of a master, or its SLVT twin, or NULL.
+proc eco_fix_stronger {master} {
+    global db slew_drives
+    set name [$master getName]
+    if {![regexp {^(.*)x([0-9p]+)_ASAP7_75t_(L|SL|R)$} $name -> base drive vt]} {
+        return NULL
+    }
+    set drive [string map {p .} $drive]
+    foreach step $slew_drives {
+        if {$step <= $drive} continue
+        set twin [$db findMaster ${base}x${step}_ASAP7_75t_$vt]
+        if {$twin ne "NULL"} {
+            return $twin
+        }
+    }
+    if {$vt ne "SL"} {
+        return [$db findMaster ${base}x[string map {. p} $drive]_ASAP7_75t_SL]
+    }
+    return NULL
+}
+
+# Drivers of the pins over slew_limit at any corner; clock nets are counted
+# and left out, as are drivers without a twin.
+proc eco_fix_slew_drivers {} {
+    global block eco_fix_clock_pins eco_fix_no_twin
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    set eco_fix_clock_pins 0
+    set eco_fix_no_twin 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set slash [string last / $name]
+        if {$slash < 0} {
+            error "eco fix: slew violation on port $name"
+        }
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco fix: no instance for the slew violation on $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco fix: pin $name has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            incr eco_fix_clock_pins
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set cell [$driver getInst]
+            if {[eco_fix_stronger [$cell getMaster]] eq "NULL"} {
+                incr eco_fix_no_twin
+                continue
+            }
+            dict set drivers [$cell getName] $cell
+        }
+    }
+    return [dict values $drivers]
+}
+
+# Cells on hold paths with less than zero slack, one path an endpoint.
+proc eco_fix_hold_cells {} {
+    global block
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            dict set cells [get_full_name $inst] 1
+        }
+    }
+    return $cells
+}
+
+set_max_transition $slew_limit [current_design]
+set slew_swapped [dict create]
+for {set round 0} {$round < $slew_rounds} {incr round} {
+    set drivers [eco_fix_slew_drivers]
+    puts "eco fix slew round $round: [llength $drivers] drivers to swap, $eco_fix_no_twin pins behind drivers without a twin, $eco_fix_clock_pins clock pins left alone"
+    if {![llength $drivers]} break
+    foreach cell $drivers {
+        set name [$cell getName]
+        if {![dict exists $slew_swapped $name]} {
+            dict set slew_swapped $name [[$cell getMaster] getName]
+        }
+        $cell swapMaster [eco_fix_stronger [$cell getMaster]]
+    }
+}
+# A swap on a hold path that misses takes the cell back to its first master.
+set hold_cells [eco_fix_hold_cells]
+set back 0
+foreach name [dict keys $slew_swapped] {
+    if {[dict exists $hold_cells $name]} {
+        set cell [$block findInst $name]
+        $cell swapMaster [$db findMaster [dict get $slew_swapped $name]]
+        dict unset slew_swapped $name
+        incr back
+    }
+}
+# A net still over the limit whose driver has no stronger twin gets a buffer
+# beside its driver, which then drives only that buffer's input, where the
+# driver's worst setup path has buffer_setup_margin to spare. A hardened
+# block's output and a clock net are left alone.
+proc eco_fix_buffer_nets {} {
+    global block buffer_setup_margin
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set plans [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$slash < 0 || $inst eq "NULL"} {
+            error "eco fix: no instance for the slew violation on $name"
+        }
+        set db_net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        if {[$db_net getSigType] eq "CLOCK" || [dict exists $plans [$db_net getName]]} continue
+        set driver NULL
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set violation [get_pins -quiet [string map {[ \\[ ] \\]} $inst_name]/[string range $name [expr {$slash + 1}] end]]
+        set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $violation] -filter "direction==output"]
+        if {![llength $violation] || ![llength $driver_pin]} {
+            error "eco fix: no driver in the timer for the slew violation on $name"
+        }
+        set slack ""
+        foreach path [find_timing_paths -through $driver_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+        }
+        if {$slack ne "" && $slack < $buffer_setup_margin} {
+            puts [format "eco fix: %s keeps its driver alone, setup slack %.1f ps" [$db_net getName] $slack]
+            continue
+        }
+        dict set plans [$db_net getName] $driver
+    }
+    return $plans
+}
+set buffer_setup_margin 30.0
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set buffer_plans [eco_fix_buffer_nets]
+tee -quiet -variable text {report_check_types -max_slew -violators}
+set left [regexp -all -line {\(VIOLATED\)} $text]
+puts "eco fix: [dict size $slew_swapped] drivers swapped, $back taken back for hold, $left pins still over $slew_limit ps, [dict size $buffer_plans] nets to get a buffer beside their driver"
+flow_stage_summary $build/eco_fix_timing.txt "with the slew swaps, on the same parasitics"
+set report [open $build/eco_fix_timing.txt a]
+puts $report "slew swaps: [dict size $slew_swapped] drivers to a stronger twin, $back taken back for hold, $left pins over $slew_limit ps after them, [dict size $buffer_plans] nets to get a buffer beside their driver"
+foreach name [lsort [dict keys $buffer_plans]] {
+    set driver [dict get $buffer_plans $name]
+    puts $report "  buffer on $name after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+foreach name [lsort [dict keys $slew_swapped]] {
+    puts $report "  $name [dict get $slew_swapped $name] -> [[[$block findInst $name] getMaster] getName]"
+}
+puts $report $text
+close $report
+# The swaps are made again below, once the incremental global route is
+# listening, so that it routes the swapped cells' nets again.
+foreach name [dict keys $slew_swapped] {
+    set cell [$block findInst $name]
+    set new_master [$cell getMaster]
+    $cell swapMaster [$db findMaster [dict get $slew_swapped $name]]
+    dict set slew_swapped $name [list [dict get $slew_swapped $name] [$new_master getName]]
+}
 
 # The router writes names with escaped brackets and hierarchy separators;
 # the database may hold either spelling.
@@ -49,11 +266,68 @@ foreach name [route_pin_nets $build/eco_fix_pins.txt] {
     lappend nets [eco_fix_net $block $name]
 }
 set nets [lsort -unique $nets]
-puts "eco fix: [llength $nets] nets to route again"
+puts "eco fix: [llength $nets] nets to route again for violations, [dict size $slew_swapped] cells swapped and [dict size $buffer_plans] buffers added for slew"
 
-if {[llength $nets]} {
+if {[llength $nets] || [dict size $slew_swapped] || [dict size $buffer_plans]} {
     remove_fillers
     global_route -start_incremental
+    # Only the swapped cells move in the legalizer: every other cell is
+    # locked around it and gets its status back after.
+    foreach name [dict keys $slew_swapped] {
+        set cell [$block findInst $name]
+        $cell swapMaster [$db findMaster [lindex [dict get $slew_swapped $name] 1]]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set index 0
+    set moving $slew_swapped
+    foreach name [dict keys $buffer_plans] {
+        set driver [dict get $buffer_plans $name]
+        set net [$driver getNet]
+        while {[$block findInst eco_slew_buffer_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
+        set output [odb::dbNet_create $block eco_slew_net_$index]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set location [[$driver getInst] getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        lappend nets $net $output
+        dict set moving [$buffer getName] 1
+        incr index
+    }
+    set nets [lsort -unique $nets]
+    if {[dict size $moving]} {
+        set kept {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $moving [$inst getName]]} continue
+            lappend kept [list $inst [$inst getPlacementStatus]]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach item $kept {
+            lassign $item inst status
+            $inst setPlacementStatus $status
+        }
+    }
+    puts "eco fix: [llength $nets] nets routed again"
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
