@@ -168,8 +168,13 @@ foreach name [dict keys $slew_swapped] {
 }
 # A net still over the limit whose driver has no stronger twin gets a buffer
 # beside its driver, which then drives only that buffer's input, where the
-# driver's worst setup path has buffer_setup_margin to spare. A hardened
-# block's output and a clock net are left alone.
+# driver's worst setup path has buffer_setup_margin to spare. Where the
+# driver is a buffer of drive 4 or more, the wire itself is too long (the
+# scan inputs of u_pmu3, 351 to 361 ps at SS behind BUFx16f), and a buffer
+# beside it would drive the wire more weakly: a repeater of the driver's
+# master halfway to the violating inputs takes those over instead, moved off
+# any hardened block. A hardened block's output and a clock net are left
+# alone.
 proc eco_fix_buffer_nets {} {
     global block buffer_setup_margin
     tee -quiet -variable text {report_check_types -max_slew -violators}
@@ -209,7 +214,42 @@ proc eco_fix_buffer_nets {} {
         }
         dict set plans [$db_net getName] $driver
     }
+    # The violating input pins of each planned net, for a midpoint repeater.
+    global buffer_loads
+    set buffer_loads [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net_name [[$iterm getNet] getName]
+        if {[dict exists $plans $net_name] && [$iterm isInputSignal]} {
+            dict lappend buffer_loads $net_name $iterm
+        }
+    }
     return $plans
+}
+
+# A point inside a hardened block moves out across its nearest edge.
+proc eco_fix_clear_of_blocks {x y} {
+    global block
+    set step [$block micronsToDbu 1.5]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
 }
 set buffer_setup_margin 30.0
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
@@ -290,22 +330,55 @@ if {[llength $nets] || [dict size $slew_swapped] || [dict size $buffer_plans]} {
         while {[$block findInst eco_slew_buffer_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
             incr index
         }
-        set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
-        set output [odb::dbNet_create $block eco_slew_net_$index]
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} {
-                $iterm disconnect
-                $iterm connect $output
+        set driver_master [[$driver getInst] getMaster]
+        if {[regexp {^BUFx([0-9]+)} [$driver_master getName] -> drive] && $drive >= 4
+                && [dict exists $buffer_loads $name]} {
+            # A strong driver: the wire is too long, so a repeater of its
+            # own master halfway to its violating inputs takes them over.
+            set loads [dict get $buffer_loads $name]
+            set master $driver_master
+            lassign [[$driver getInst] getLocation] x0 y0
+            set sx 0
+            set sy 0
+            foreach load $loads {
+                lassign [[$load getInst] getLocation] lx ly
+                incr sx $lx
+                incr sy $ly
             }
+            set x [expr {($x0 + $sx / [llength $loads]) / 2}]
+            set y [expr {($y0 + $sy / [llength $loads]) / 2}]
+            lassign [eco_fix_clear_of_blocks $x $y] x y
+            puts [format "eco fix: repeater halfway on %s (%s), %d inputs behind it" $name [$driver_master getName] [llength $loads]]
+        } else {
+            # A weak driver: a buffer beside it takes every load.
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    lappend loads $iterm
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                $bterm disconnect
+                lappend bterms $bterm
+            }
+            set master $buffer_master
+            lassign [[$driver getInst] getLocation] x y
         }
-        foreach bterm [$net getBTerms] {
-            $bterm disconnect
-            $bterm connect $output
+        set buffer [odb::dbInst_create $block $master eco_slew_buffer_$index]
+        set output [odb::dbNet_create $block eco_slew_net_$index]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        if {[info exists bterms]} {
+            foreach bterm $bterms {
+                $bterm connect $output
+            }
+            unset bterms
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        set location [[$driver getInst] getLocation]
-        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend nets $net $output
         dict set moving [$buffer getName] 1
