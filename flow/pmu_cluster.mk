@@ -184,11 +184,23 @@ $(CLUSTER_BUILD)/9_fix.odb: $(CLUSTER_BUILD)/stamps/eco_fix
 		flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \
 		$(CLUSTER_BUILD)/logs/9_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
-$(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_fix.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_fix.odb)
+# Its last violations are routed again once more (flow/common/eco_clean.tcl).
+$(CLUSTER_BUILD)/stamps/eco_clean: $(CLUSTER_BUILD)/9_fix.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_fix_drc.rpt $(CLUSTER_BACK) \
+		$(CLUSTER_ROOT)/flow/common/eco_clean.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
+		$(CLUSTER_ROOT)/flow/common/route_pins.tcl)
+
+$(CLUSTER_BUILD)/9_clean.odb: $(CLUSTER_BUILD)/stamps/eco_clean
+	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
+		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
+		flow/common/route_attempts.sh flow/common/eco_clean.tcl $(CLUSTER_BUILD)/eco_clean_pins.txt \
+		$(CLUSTER_BUILD)/logs/9_clean.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+
+$(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_clean.odb cluster-force
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_clean.odb)
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
-	export FLOW_FINAL_INPUT=9_fix.odb; $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/10_final.log $(CLUSTER_ROOT)/flow/common/final.tcl
+	export FLOW_FINAL_INPUT=9_clean.odb; $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/10_final.log $(CLUSTER_ROOT)/flow/common/final.tcl
 
 # GDS
 # The PMU's layout is merged in from its own GDS.
@@ -207,12 +219,13 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(PMU_GDS)
 	klayout -zz -r $(CLUSTER_ROOT)/flow/common/layout_image.py -rd layout=$(CLUSTER_BUILD)/final.def \
 		-rd image=$(CLUSTER_BUILD)/final.png -rd lefs="$(CLUSTER_LEFS)"
 
-.PHONY: top-grt top-route top-fix top-eco top-eco-route top-eco-fix top-final top-gds
+.PHONY: top-grt top-route top-fix top-eco top-eco-route top-eco-fix top-eco-clean top-final top-gds
 top-grt: $(CLUSTER_BUILD)/7_grt.odb
 top-route: $(CLUSTER_BUILD)/8_route.odb
 top-fix: $(CLUSTER_BUILD)/8_fix.odb
 top-eco: $(CLUSTER_BUILD)/9_eco.odb
 top-eco-route: $(CLUSTER_BUILD)/9_eco_route.odb
 top-eco-fix: $(CLUSTER_BUILD)/9_fix.odb
+top-eco-clean: $(CLUSTER_BUILD)/9_clean.odb
 top-final: $(CLUSTER_BUILD)/final.odb
 top-gds: $(CLUSTER_BUILD)/final.gds
