@@ -85,6 +85,11 @@ pmu, make signoff      5c8dc00 sign-off     +3.7       0            +4.3     0  
 cluster, trunk rework  54a6056 clock tree   -2.5       -2.5         +9.8     \-       \-     6,884 hold buffers, 4.50%
 cluster, trunk rework  54a6056 global route -41.3      -145.7       -36.7    0        \-     repaired; -42.6/-19.6 before
 cluster, trunk rework  54a6056 repaired     +3.8       0            -46.8    0        0      cell swaps on the routed block
+cluster, trunk rework  54a6056 ECO route    -15.6      -15.6        +0.3     0        0      298 repeaters, 1,064 delay cells; 8 iterations
+cluster, slew repair   415103d ECO reroute  \-         \-           \-       0        10     343 swaps, 17 buffers, 933 nets; 6 iterations
+cluster, last nets     bee7057 final        -15.5      -15.5        +0.4     0        0      8 nets, 5 iterations; 2 pins over 320 ps
+cluster, sign-off      bee7057 sign-off     -15.5      -15.5        +0.4     0        0      SIGNOFF FAIL (stale rows), top_signoff.rst
+pmu, sign-off          415103d sign-off     +3.7       0            +4.3     0        0      SIGNOFF PASS, 27 checks
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

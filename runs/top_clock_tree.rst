@@ -239,5 +239,22 @@ cell swaps on the routed block (flow/common/eco.tcl) gave the figures
 above, in the flow's own extraction. Its worst hold endpoints are the
 slice 0 registers behind ``u_pmu0``'s read data (-46.8 ps), which the
 route after the ECO gives delay cells. That route was stopped in its
-second iteration at the end of the working session, so this commit has no
-final database, sign-off or flat timing yet.
+second iteration at the end of the working session in which it started.
+
+Routed to the end in the next session on the same databases (commits
+415103d and bee7057, runs/top_routing.rst) and signed off
+(runs/top_signoff.rst, third whole run), the rework reads:
+
+================================= ================ ================
+figure                            fourth routing   trunk rework
+================================= ================ ================
+sign-off IR drop, top (VDD/VSS)   4.91/4.99%       1.07/0.95%
+sign-off port skew                90.3 ps          42.4 ps
+sign-off clock slew, TT           75.2 ps          51.6 ps
+flat skew, SS/FF                  148.0/145.2 ps   115.1/84.9 ps
+flat insertion, SS                469.3-617.3 ps   475.6-590.6 ps
+sign-off setup WNS                -31.6 ps         -15.5 ps
+sign-off hold WNS                 -18.9 ps         +0.4 ps
+================================= ================ ================
+
+The clocks and ir checks pass; flat skew is still over its 100 ps at SS.

@@ -290,3 +290,65 @@ and 0 violations in iterations 0 to 5 (about 50 min at 8 threads, peak
 25.8 GB; the first two iterations, 13 min each, cover the whole top), with
 0 antenna violations. The final database of the fourth routing is built
 from 9_fix.odb.
+
+Trunk rework routed, slew repair after the ECO route
+----------------------------------------------------
+
+The trunk rework (commit 54a6056) was routed by ``make`` through the
+route after the ECO (its databases up to the repair were made in another
+build folder and moved into build/pmu_cluster, with the paths in their
+content stamps rewritten; every stamp matched its inputs' content
+before the run went on). The route after the ECO planned 298 repeaters,
+delay cells on 1,064 functional endpoints and 3 scan inputs, routed every
+net again and ended without violations: 47,321, 9,027, 7,132, 393, 59,
+14, 14 and 0 in its eight iterations (about 70 min at 8 threads). Timed
+on its own extraction (flow/common/eco_fix.tcl, eco_fix_timing.txt):
+
+.. code-block:: text
+
+   after the route after the ECO: setup WNS -15.6 ps, TNS -15.6 ps, hold WNS 0.3 ps,
+   utilization 54.7%, 384141 instances, 7942 hold buffers (5.4% of cell area)
+
+with 19 pins over 305 ps at SS and none on a clock net, where the fourth
+routing had left 211 over 320 ps, among them the trunk's own repeater
+inputs.
+
+The stage after the ECO route now repairs pin slew first (commits
+8e6864c and 415103d): each driver of a pin over 305 ps goes to its next
+stronger twin of the same flavour (AO21x1 to AO21x2, INVx1 to INVx2,
+BUFx2 to BUFx3), or to SLVT where it has none; a swap on a failing hold
+path goes back; a net still over the limit behind a weak driver gets a
+BUFx4f beside the driver, and one behind a buffer of drive 4 or more (the
+BUFx16f long-wire buffers ahead of the scan inputs of u_pmu3 and u_pmu4,
+326 to 384 ps) a repeater of the same master halfway to its violating
+inputs. On this routing: 343 drivers swapped, none taken back, 4 buffers
+and 13 repeaters. Only those cells moved in the legalizer, and their
+933 nets were routed again: 5,251, 201, 100, 11, 10 and 10 violations
+in six iterations (40 min, peak 43.1 GB with the PMU's sign-off run
+beside it), no antenna violation. Extracted in the final stage's report
+(read on that database, 9_fix.odb):
+
+.. code-block:: text
+
+   routed, extracted
+   setup WNS -15.6 ps, TNS -15.6 ps, hold WNS 0.4 ps
+   u_slice2/_3994_/A                     320.00  329.89   -9.89 (VIOLATED)
+   u_slice2/_3568_/A                     320.00  321.22   -1.22 (VIOLATED)
+
+Two pins stay over the 320 ps limit, against 211. The one setup miss is
+the write bus from ``u_switch/wr_bus1_data[33]`` to
+``u_slice4/pmu_wr_data[33]``: six BUFx16f long-wire buffers on LVT
+from the head to slice 4, the capture clock 45.7 ps earlier than the launch.
+Swapping those buffers to SLVT keeps their footprint and routing; no
+stage does it after the route after the ECO yet.
+
+The 10 violations left (4 shorts of ``rd_head0_data[55]`` in the head at
+x = 100 to 104 um, y = 153 um, one M3 short to VDD, end-of-line rules on M2
+beside a u_cfg_bus flop, one M6 spacing) name 8 signal nets, which a
+further stage (commit bee7057, flow/common/eco_clean.tcl, 9_clean.odb)
+routes again with the rest in place: 78, 7, 7, 7 and 0 violations in five
+iterations (34 min, peak 24.9 GB), no antenna violation. The final stage
+on 9_clean.odb reads the same figures: setup -15.5 ps (the same path),
+hold +0.4 ps, the same two pins over the slew limit
+(build/pmu_cluster/final_timing.txt). runs/pmu_cluster_final.png is the
+layout of this final database.

@@ -278,3 +278,61 @@ route.
 
 Commit 54a6056 answers the clock and IR misses in the clock-tree stage
 (runs/top_clock_tree.rst). It has not yet been routed or signed off.
+
+Third whole run: the reworked clock trunk
+=========================================
+
+The parts of ``make signoff`` ran as separate commands, each in a
+checkout with no local change to the flow or the constraints: the PMU's
+``signoff run signoff/pmu.toml -j 4 --record`` at commit 415103d while the
+top's reroute ran (the PMU is unchanged since commit 5c8dc00), then, at
+commit bee7057 on the top's final database from 9_clean.odb
+(runs/top_routing.rst), ``signoff run signoff/pmu_cluster.toml -j 8
+--record`` beside ``make check-flat-timing``, ``check-scan-shift`` and
+``check-four-state``, and ``make check-utilization`` after the top's run,
+whose IR figure it reads. The top took 65 minutes (drc 3,863 s, routing
+1,935 s).
+
+The PMU gave **SIGNOFF PASS** (27 checks). The top gave **SIGNOFF FAIL**
+with 25 checks passed:
+
+=========== ======= ==========================================================
+check       result  cause
+=========== ======= ==========================================================
+ir          FAIL    only its pending row, now removed: 1.07% on VDD and
+                    0.95% on VSS (limit 2%), from 4.91% and 4.99%
+clocks      FAIL    only its pending row, now removed: port skew 42.4 ps
+                    (limit 50 ps), clock slew 51.6 ps at TT (limit 60 ps)
+slack       open    setup -15.5 ps at SS on one endpoint,
+                    ``u_switch/wr_bus1_data[33]`` to
+                    ``u_slice4/pmu_wr_data[33]``; hold passes (+0.4 ps)
+electrical  open    2 pins over 320 ps at SS: ``u_slice2/_3994_/A``
+                    329.9 ps, ``u_slice2/_3568_/A`` 321.2 ps
+routing     pass    
+drc         pass    clean on 570 of the 2,850 windows
+=========== ======= ==========================================================
+
+The project's checks on the same databases:
+
+.. code-block:: text
+
+   flat timing, func, SS: setup WNS -15.5 ps, hold WNS -43.5 ps,
+       insertion 475.6 to 590.6 ps (limit 600), skew 115.1 ps (limit 100)
+   flat timing, func, FF: setup WNS +205.4 ps, hold WNS -34.5 ps, skew 84.9 ps
+   flat timing, shift, SS: setup WNS -197.8 ps (scan_en, case lifted)
+   hold buffer share 4.6% flat (PMU 4.7%, top 4.3%)
+   IR drop, PMU 0.42%, top 1.07%, PMU and top 1.49% (limit 3%)
+   SLVT share: PMU 0.41%, top 1.67%, flat 0.64%
+   UTILIZATION PASS
+   SCAN SHIFT PASS: 8 chains (PMU), 80 chains (top)
+   FOUR STATE PASS: 9 control outputs
+
+Flat hold misses where the top, timed through the PMU's views, does not:
+the worst are ``u_slice7/rd_data`` from ``u_pmu7`` at SS (-43.5 ps) and
+``u_slice7/cfg_rdata[13]`` and ``u_slice4/rd_data`` at FF (-34.5 to
+-29.2 ps). The top's run through the PMU's views reads hold +0.4 ps on
+the same database; where the view and the flat netlist part on these
+paths was not read in this run. Against the fourth routing the trunk rework took the top's
+IR drop from 4.99% to 1.07%, port skew from 90.3 to 42.4 ps, clock slew
+from 75.2 to 51.6 ps, flat skew from 148.0 to 115.1 ps and flat insertion
+from 617.3 to 590.6 ps at SS.

@@ -16,46 +16,41 @@ the south edge, logic between them and the port edge on the north side
 (sixth routing, built by `make`, runs/pmu_routing.rst). The placed cluster
 on its L outline, with the spine's crowded row spread by a partial
 blockage during global placement, is in runs/pmu_cluster_place.png, and
-the routed cluster of the fourth routing (commit 5c8dc00: eight PMUs as
-abstracts, the head column on the west, the spine between the arms) in
-runs/pmu_cluster_final.png.*
+the routed cluster with the reworked clock trunk (commit bee7057: eight
+PMUs as abstracts, the head column on the west, the spine between the
+arms) in runs/pmu_cluster_final.png.*
 
 ## Status
 
-**The design is not signed off.** The latest whole `make signoff` ran at
-commit 5c8dc00 on the fourth routing of the top (runs/top_signoff.rst):
-the PMU gives **SIGNOFF PASS** and the top **SIGNOFF FAIL**. The RTL is
+**The design is not signed off.** The latest sign-off ran the parts of
+`make signoff` as separate commands: the PMU at commit 415103d and the
+top with the project's checks at commit bee7057, on the top's routing
+with the reworked clock trunk (runs/top_signoff.rst, third whole run).
+The PMU gives **SIGNOFF PASS** and the top **SIGNOFF FAIL**. The RTL is
 frozen at commit b2b38c9 (doc/specification.rst, RTL freeze, with the
 measured outlines).
 
 PMU: **SIGNOFF PASS** (27 checks; figures in runs/signoff.csv) on its
 sixth routing, built by `make pmu-gds pmu-views` at commit 3a7448a with
 no step by hand (runs/pmu_routing.rst, runs/pmu_signoff.rst), again from
-an empty build folder at commit f1417b2, and again inside `make signoff`
-at commits 0914202 and 5c8dc00. Setup is +3.7 ps and hold +4.3 ps; IR
-drop 0.42% of the partition's 1%.
+an empty build folder at commit f1417b2, again inside `make signoff` at
+commits 0914202 and 5c8dc00, and again at commit 415103d. Setup is
++3.7 ps and hold +4.3 ps; IR drop 0.42% of the partition's 1%.
 
-Top: built by `make top-gds` on the sixth routing's views. Its fourth
-routing (commits 15d2052 and bb0484c: delay cells counted at their
-measured delay and kept beside their endpoints, no repeater on a clock
-net) has its last 20 router violations routed again to none by a stage
-after the route that follows the ECO (commit 5c8dc00,
-runs/top_routing.rst). At sign-off it fails only on pending rows left
-from the third routing (routing, drc and record, now removed: the
-routing is clean, drc is clean on its windows, and its figures are in
-runs/signoff.csv), and stays open on slack (setup -31.6 ps, output setup
--35.0 ps at `scan_out[32]`, hold -18.9 ps), clocks (port skew 90.3 ps
-against 50 ps, clock slew 75.2 ps against 60 ps), ir (4.99% against 2%)
-and electrical (211 pins over the slew limit at SS on read-chain nets
-between slices). Flat timing: setup -31.6 ps, hold -40.3 ps, insertion
-up to 617.3 ps and flat skew 148.0 ps. Commit 54a6056 reworks the clock
-trunk (first-level buffers spread over ten rows, a repeater on every leg
-over 120 um, slow leaf nets split): at global route before repair, hold
--19.6 ps against -82.0 ps and flat skew 107.9 ps against 188.9 ps at SS
-(runs/top_clock_tree.rst). Routed and repaired by cell swaps, it reads
-setup +3.8 ps and hold -46.8 ps in the flow's report, against -37.3 ps
-and -104.2 ps on the fourth routing; its route after the ECO, sign-off
-and flat timing have not run.
+Top: built by `make top-gds` on the sixth routing's views, with the clock
+trunk of commit 54a6056 (first-level buffers spread round the root, a
+repeater on every leg over 120 um, slow leaf nets split), a slew repair
+after the route that follows the ECO (commits 8e6864c and 415103d) and a
+last reroute of its violations (commit bee7057, runs/top_routing.rst).
+At sign-off 25 checks pass, routing and drc among them; ir and clocks
+fail only on pending rows left from the fourth routing, now removed (IR
+drop 1.07% against 2%, port skew 42.4 ps against 50 ps, clock slew
+51.6 ps against 60 ps); open are slack (setup -15.5 ps on one endpoint,
+a write-bus path through six LVT long-wire buffers from the head to
+slice 4; hold +0.4 ps) and electrical (2 pins over the 320 ps slew limit,
+329.9 and 321.2 ps). Flat timing: setup -15.5 ps, hold -43.5 ps at SS
+and -34.5 ps at FF on slice registers behind PMU outputs, insertion up
+to 590.6 ps, flat skew 115.1 ps at SS.
 Figures come from the runs named here and in the table, and
 runs/runs.rst lists the runs.
 
@@ -68,29 +63,33 @@ runs/runs.rst lists the runs.
 | 53% utilization in the partition | 51.4% placed, 58.1% routed in the sixth routing (130.5 x 132.0 um) | runs/pmu_routing.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +3.7 ps at sign-off of the sixth routing by `make` (commit 3a7448a) | sign-off slack, runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +4.3 ps (sign-off of the sixth routing, all corners and modes) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing, also in `make signoff` at 5c8dc00); top: routing, drc and lvs pass (fourth routing, `make signoff` at 5c8dc00) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing); top: clock slew 75.2 ps at TT and pin slew 423.2 ps at SS, 211 pins (fourth routing, commit 5c8dc00; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| IR drop 3% (PMU share 1%, top 2%) | PMU 0.42%; top 4.99% (VSS), 5.41% together (fourth routing, commit 5c8dc00; open) | sign-off ir, runs/top_signoff.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (sixth routing, also in `make signoff` at 5c8dc00); top: routing, drc and lvs pass (reworked trunk, sign-off at bee7057) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clock slew 31.1 ps and worst pin slew 296.7 ps (sixth routing); top: clock slew 51.6 ps at TT; pin slew 329.9 ps at SS, 2 pins over (reworked trunk, commit bee7057; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| IR drop 3% (PMU share 1%, top 2%) | PMU 0.42%; top 1.07% (VDD), 1.49% together (reworked trunk, commit bee7057) | sign-off ir, runs/top_signoff.rst |
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (22 of 22 gate runs; coverage 100%/100%); top: all passed (22 of 22 gate runs; coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| setup at SS with OCV, 1.0 GHz, top | -31.6 ps at sign-off, -35.0 ps at output `scan_out[32]` (fourth routing, commit 5c8dc00; open) | runs/top_signoff.rst |
-| hold at SS and FF, top | -18.9 ps at FF at sign-off (33 endpoints; fourth routing, commit 5c8dc00; open) | runs/top_signoff.rst |
+| setup at SS with OCV, 1.0 GHz, top | -15.5 ps at sign-off, one endpoint (reworked trunk, commit bee7057; open) | runs/top_signoff.rst |
+| hold at SS and FF, top | +0.4 ps at sign-off; flat timing -43.5 ps at SS and -34.5 ps at FF (reworked trunk, commit bee7057; flat open) | runs/top_signoff.rst |
 | PMU clock: pin to flop or macro at most 250 ps, spread 40 ps | 180.5 to 277.5 ps at SS routed (96.9 ps, sixth routing; open) | runs/pmu_routing.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 469.3 to 617.3 ps at SS (fourth routing, commit 5c8dc00; open); PMU pins 289.5 to 298.3 ps at global route, clock routed alone (commit 54a6056) | runs/top_signoff.rst, runs/top_routing.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 475.6 to 590.6 ps at SS (reworked trunk, commit bee7057); PMU pins 289.5 to 298.3 ps at global route, clock routed alone (commit 54a6056) | runs/top_signoff.rst, runs/top_routing.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
-| flat skew at most 100 ps | 148.0 ps at SS and 145.2 ps at FF, flat timing of the fourth routing (commit 5c8dc00; open) | runs/top_signoff.rst |
-| hold buffers under 10% of cell area | 4.7% flat (PMU 4.7%, top 4.6%), flat timing of the fourth routing (commit 5c8dc00) | runs/top_signoff.rst |
+| flat skew at most 100 ps | 115.1 ps at SS and 84.9 ps at FF, flat timing of the reworked trunk (commit bee7057; open) | runs/top_signoff.rst |
+| hold buffers under 10% of cell area | 4.6% flat (PMU 4.7%, top 4.3%), flat timing of the reworked trunk (commit bee7057) | runs/top_signoff.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
-| SLVT at most 32% of cells | PMU 0.41%, top 2.48%, flat 0.81% (fourth routing, commit 5c8dc00) | scripts/utilization.tcl, runs/top_signoff.rst |
+| SLVT at most 32% of cells | PMU 0.41%, top 1.67%, flat 0.64% (reworked trunk, commit bee7057) | scripts/utilization.tcl, runs/top_signoff.rst |
 
 Open:
-- Top: a signed-off routing. The trunk rework of commit 54a6056 (IR drop
-  at the root, port skew and the late tap `clk_tap_1`, clock slew) has
-  reached the repair on the routed block, not the route after the ECO
-  nor sign-off; the slice read-chain nets that the route
-  after the ECO leaves over the pin slew limit need a repair after that
-  route; the switch's read-FIFO clock gate enables (-31.6 ps) and the
-  `scan_out[32]` wire (-35.0 ps) miss setup; flat skew and insertion.
+- Top: a signed-off routing. Setup misses by 15.5 ps on one write-bus
+  path (six LVT BUFx16f long-wire buffers, whose SLVT twins keep their
+  footprint and routing; no stage swaps them after the route after the
+  ECO yet); 2 pins stay over the slew limit; flat hold misses by 43.5 ps
+  at SS and 34.5 ps at FF on slice registers behind PMU outputs, where the
+  top timed through the PMU's views passes; flat skew is 115.1 ps at SS
+  against 100 ps.
+- The reroute stages after the ECO route (flow/common/eco_fix.tcl,
+  flow/common/eco_clean.tcl) repeat the net parsing and reroute of
+  flow/common/route_fix.tcl; merging them changes scripts that the PMU's
+  routed stages stamp, and so reruns the PMU.
 - The proof of the top's mutant survivor 28 (`make prove-survivors`)
   assumes that `start` and `clear` never meet a vector in the read stage,
   which rests on the run control's states and is not proved.
@@ -98,7 +97,7 @@ Open:
   most 250 ps, spread 40 ps) is missed at 277.5 ps and 96.9 ps; sign-off
   has no check on it.
 - The flat timing script lifts the case on `scan_en` in `shift`, and so
-  times `scan_en` against the crossing's 1 ns bound (-208.1 ps), which
+  times `scan_en` against the crossing's 1 ns bound (-197.8 ps), which
   sign-off does not.
 
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
@@ -106,12 +105,14 @@ and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, placement, macros, grid, power, lvs,
 corners, parasitics, sdc, constrained, exceptions, levels, goals,
-structure, crossings, routing, drc and record (`make signoff` at commit
-5c8dc00). The project's own checks (flat timing, utilization,
+structure, crossings, routing, drc, ir and clocks (sign-off at commit
+bee7057; ir and clocks failed there only on their stale pending rows,
+now removed). The project's own checks (flat timing, utilization,
 scan shift, four-state reset) exist and each fails on its bad input
 (`make checks-selftest`). On the final netlists the scan shift passes
-through all 8 chains of the PMU and all 80 of the top (fourth routing),
-and no control output is unknown after reset.
+through all 8 chains of the PMU and all 80 of the top, utilization
+passes (IR drop 1.49% of 3% for PMU and top together), and no control
+output is unknown after reset (commit bee7057).
 
 ## Layout of the repository
 
