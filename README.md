@@ -142,7 +142,7 @@ yosys-smtbmc, yosys-abc and yices.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
-| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, at the top a reroute of that route's last violations, extraction) |
+| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, at the top a slew repair by stronger twins, buffers and repeaters with a reroute of their nets and of that route's last violations, then one more reroute of the violations left, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and every one of the project's own checks (`make -k checks`) |
