@@ -45,7 +45,7 @@ ci-signoff:
 # The top's floorplan is built on the early views in a folder of its own.
 CI_TOP := PMU_VIEWS=build/pmu/early CLUSTER_BUILD=$(ROOT)/build/ci/pmu_cluster
 
-ci-flow: pmu-place check-pmu-floorplan check-selftest pmu-early-views
+ci-flow: pmu-place check-pmu-floorplan check-selftest check-flat-hold-selftest pmu-early-views
 	$(MAKE) $(CI_TOP) top-floorplan check-top-floorplan
 	signoff run signoff/pmu.toml --early build/pmu/5_place.odb -j $(THREADS) --out build/ci/pmu_early
 	signoff run signoff/pmu_cluster.toml -D views=build/pmu/early --early build/ci/pmu_cluster/2_floorplan.odb \

@@ -11,8 +11,8 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 .PHONY: checks check-flat-timing check-utilization check-scan-shift check-four-state \
 	flat-sessions flat-report flat-sessions-placed \
 	checks-placed checks-placed-views check-flat-timing-placed check-utilization-placed check-scan-shift-placed \
-	checks-selftest check-flat-timing-selftest check-utilization-selftest check-scan-shift-selftest \
-	check-four-state-selftest
+	checks-selftest check-flat-timing-selftest check-flat-hold-selftest check-utilization-selftest \
+	check-scan-shift-selftest check-four-state-selftest
 
 checks: check-flat-timing check-utilization check-scan-shift check-four-state
 
@@ -95,8 +95,8 @@ check-scan-shift-placed: checks-placed-views
 # Each check must fail on its deliberately bad input, for the reason given.
 CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
 
-checks-selftest: check-flat-timing-selftest check-utilization-selftest check-scan-shift-selftest \
-	check-four-state-selftest
+checks-selftest: check-flat-timing-selftest check-flat-hold-selftest check-utilization-selftest \
+	check-scan-shift-selftest check-four-state-selftest
 
 # Constraints without the core clock, a run that names a SPEF that is not
 # there, constraints that hold every clock gate's SE at 1 in shift, and a
@@ -119,6 +119,23 @@ check-flat-timing-selftest: checks-placed-views
 	! $(CHECKS_PLACED_FLAT) FLAT_TRIAL=0 FLAT_OUT=$(CHECKS_SELFTEST)/flat FLAT_PMU_SPEF=$(CHECKS_SELFTEST)/absent.spef \
 		$(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_SELFTEST)/flat_spef.log 2>&1
 	grep -q "FAIL cannot read $(CHECKS_SELFTEST)/absent.spef" $(CHECKS_SELFTEST)/flat_spef.log
+
+# A cluster netlist of ASAP7 cells, which needs no flow database. Its repair
+# buffers (hold1 in the PMU, hold7 at the top) and the delay cells of the
+# route after the ECO (hold_hop_N) are over the share at both levels, and
+# only the three shares may fail. Without the delay cells every share would
+# be under the limit. The top's hold_word register must not count.
+check-flat-hold-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	! FLAT_TRIAL=1 FLAT_OUT=$(CHECKS_SELFTEST)/flat_hold FLAT_SDC=tests/cases/flat_hold.sdc \
+		FLAT_PMU_NETLIST=tests/cases/flat_hold_pmu.v FLAT_TOP_NETLIST=tests/cases/flat_hold_cluster.v \
+		FLAT_PMU_SPEF=$(CHECKS_SELFTEST)/absent.spef FLAT_TOP_SPEF=$(CHECKS_SELFTEST)/absent.spef \
+		FLAT_BOUNDARY_SPEF=$(CHECKS_SELFTEST)/absent.spef FLAT_MODE=func FLAT_CORNER=SS \
+		$(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_SELFTEST)/flat_hold.log 2>&1
+	test $$(grep -Ec "^hold buffer share, (pmu|top|flat) +[0-9.]+ % +limit < 10.0 +FAIL$$" $(CHECKS_SELFTEST)/flat_hold.log) -eq 3
+	grep -q "^FLAT TIMING FAIL: 3$$" $(CHECKS_SELFTEST)/flat_hold.log
+	grep -Eq "^hold buffers, pmu .*, 3 cells$$" $(CHECKS_SELFTEST)/flat_hold.log
+	grep -Eq "^hold buffers, top .*, 3 cells$$" $(CHECKS_SELFTEST)/flat_hold.log
 
 # A PMU moved to widen a channel, and a PMU drop over its share.
 check-utilization-selftest:

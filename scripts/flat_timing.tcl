@@ -22,7 +22,6 @@ set sdc_file [setting FLAT_SDC constraints/pmu_cluster.sdc]
 set trial [setting FLAT_TRIAL 0]
 set out_dir [setting FLAT_OUT build/scripts/flat]
 set boundary_spef [setting FLAT_BOUNDARY_SPEF $out_dir/boundary.spef]
-set hold_pattern [setting FLAT_HOLD_PATTERN {^hold\d+$}]
 
 # TARGETS
 set insertion_limit 600.0
@@ -436,8 +435,8 @@ figure "PMU latency max" $worst_latency ps <= [expr {$centre + $tolerance}]
 
 # HOLD BUFFERS
 # Share of the standard-cell area in hold buffers, for the PMU, the top's own
-# cells and the flat design. repair_timing names its hold buffers holdN, and
-# registers such as hold_word must not count.
+# cells and the flat design. The stage summaries count by the same names.
+source scripts/hold_buffers.tcl
 proc cell_area {cell} {
     global areas
     if {![dict exists $areas $cell]} {
@@ -446,7 +445,7 @@ proc cell_area {cell} {
     return [dict get $areas $cell]
 }
 set areas {}
-set totals {pmu {cells 0.0 hold 0.0} top {cells 0.0 hold 0.0}}
+set totals {pmu {cells 0.0 hold 0.0 count 0} top {cells 0.0 hold 0.0 count 0}}
 dict for {level members} $leaves {
     set kind [expr {$level eq "top" ? "top" : "pmu"}]
     foreach member $members {
@@ -454,8 +453,9 @@ dict for {level members} $leaves {
         if {$cell in $macros} continue
         set area [cell_area $cell]
         dict set totals $kind cells [expr {[dict get $totals $kind cells] + $area}]
-        if {[regexp $hold_pattern $name]} {
+        if {[is_hold_buffer $name]} {
             dict set totals $kind hold [expr {[dict get $totals $kind hold] + $area}]
+            dict set totals $kind count [expr {[dict get $totals $kind count] + 1}]
         }
     }
 }
@@ -464,13 +464,15 @@ set flat_hold 0.0
 foreach kind {pmu top} {
     set cells [dict get $totals $kind cells]
     set hold_area [dict get $totals $kind hold]
+    set count [dict get $totals $kind count]
     set flat_cells [expr {$flat_cells + $cells}]
     set flat_hold [expr {$flat_hold + $hold_area}]
     if {$kind eq "pmu"} {
         set cells [expr {$cells / [llength $copies]}]
         set hold_area [expr {$hold_area / [llength $copies]}]
+        set count [expr {$count / [llength $copies]}]
     }
-    say [format "%-28s %12.1f um2 of %.1f um2" "hold buffers, $kind" $hold_area $cells]
+    say [format "%-28s %12.1f um2 of %.1f um2, %d cells" "hold buffers, $kind" $hold_area $cells $count]
     figure "hold buffer share, $kind" [expr {$cells > 0 ? 100.0 * $hold_area / $cells : 0.0}] % < $hold_share_limit
 }
 figure "hold buffer share, flat" [expr {100.0 * $flat_hold / $flat_cells}] % < $hold_share_limit

@@ -37,8 +37,9 @@ proc flow_report_clocks {path title} {
 }
 
 # HOLD BUFFERS
-# Buffers that hold repair added, by the name that repair_timing gives them,
-# and their share of the standard-cell area.
+# Cells that the flow inserted for hold, by the names that the flat timing
+# check counts, and their share of the standard-cell area.
+source scripts/hold_buffers.tcl
 proc flow_hold_share {} {
     set block [ord::get_db_block]
     set hold 0.0
@@ -49,7 +50,7 @@ proc flow_hold_share {} {
         if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
         set area [expr {[$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
         set cells [expr {$cells + $area}]
-        if {[string match "hold*" [$inst getName]]} {
+        if {[is_hold_buffer [$inst getName]]} {
             set hold [expr {$hold + $area}]
             incr count
         }
