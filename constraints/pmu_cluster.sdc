@@ -73,15 +73,13 @@ if {$sdc_mode eq "shift"} {
 }
 
 # RESETS
-# Both resets are asynchronous at the pins and enter through a two-flop
-# synchronizer, so they are bounded to one core period and have no hold check.
+# rst_n is asynchronous at its pin and enters through a two-flop synchronizer,
+# so it is bounded to one core period and has no hold check. frst_n is
+# released on an fclk edge, as AHB-Lite's HRESETn, and is timed with the AHB
+# ports below.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous pin: its bound above stays.
 set_false_path -hold -from [get_ports rst_n]
-# Asynchronous pin into the fabric synchronizer, bounded like rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports frst_n]
-# Asynchronous pin: its bound above stays.
-set_false_path -hold -from [get_ports frst_n]
 
 # PORT DELAYS
 # Every cluster port is registered inside, so each budget counts from the mean
@@ -109,10 +107,11 @@ set_output_delay {*}$fabric -max 2000 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # Resets
-# The resets carry a delay only so that their synchronizers have a clocked
-# start point. Their bounds above govern every path from them.
+# rst_n carries a delay only so that its synchronizer has a clocked start
+# point. Its bound above governs every path from it.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports frst_n]
+set_input_delay {*}$fabric -max 2000 [get_ports frst_n]
+set_input_delay {*}$fabric -min 0 [get_ports frst_n]
 
 # Scan
 # The tester drives the scan pins from beside the cluster, so they get 100 ps

@@ -1,7 +1,7 @@
 // AHB-Lite slave on fclk: word accesses handed to the crossing one at a time.
 module cl_ahb_slave (
     input             fclk,
-    input             rst_n,             // frst_n synchronized to fclk
+    input             rst_n,             // frst_n, released on an fclk edge
 
     // AHB-LITE
     input             ahb_hsel,
@@ -44,12 +44,14 @@ module cl_ahb_slave (
     assign launch = (state == STATE_REQUEST) & link_ready & ~core_down;
 
     // RESPONSE SEQUENCE
-    // HREADYOUT stays low in reset, so that an address phase presented
-    // before the synchronized reset has ended waits instead of being lost.
+    // HREADYOUT is high in reset, as AHB-Lite requires of every slave. The
+    // reset is frst_n itself, so the address phase at the first fclk edge
+    // with frst_n high is taken and then waits in REQUEST until the
+    // crossing's fabric half has left its own, synchronized reset.
     always @(posedge fclk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            ahb_hreadyout <= 1'b0;
+            ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
             ahb_hrdata <= 32'd0;
         end else begin

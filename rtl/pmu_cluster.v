@@ -313,9 +313,13 @@ module pmu_cluster (
         .bus_resp_rdata  (bus_resp_rdata)
     );
 
+    // frst_n is released synchronously to fclk, as AHB-Lite's HRESETn, so the
+    // slave leaves reset on the first fclk edge with frst_n high and takes an
+    // address phase there. Behind it the crossing still leaves reset through
+    // u_fabric_reset_sync.
     cl_ahb_slave u_ahb_slave (
         .fclk           (fclk),
-        .rst_n          (fabric_rst_n),
+        .rst_n          (frst_n),
         .ahb_hsel       (ahb_hsel),
         .ahb_haddr      (ahb_haddr[11:0]),
         .ahb_htrans     (ahb_htrans[1]),

@@ -112,12 +112,6 @@ reason = "the request and acknowledge toggles and the hold handshake of the rese
 
 [[crossing]]
 scheme = "reset"
-from = ["frst_n"]
-to = ["u_fabric_reset_sync.meta"]
-reason = "frst_n is asserted asynchronously and released through the fclk reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
 from = ["rst_n"]
 to = ["u_cdc.u_core_rst_sync.meta", "u_core_reset_sync.meta"]
 reason = "rst_n is released through the clk reset synchroniser, and seen by the fabric half through its own synchroniser so that a core reset resets both halves"
