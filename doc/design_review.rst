@@ -146,7 +146,9 @@ through it, cases R1 to R10 in a first review and S1 to S4 in a second.
      - critical
      - Each reset is captured in its own domain and held until both halves
        of the crossing confirm reset. Each reset must stay low for 3 cycles
-       of its own clock.
+       of its own clock. ``frst_n`` is later specified as released on an
+       ``fclk`` edge, so the AHB slave takes it directly and only the
+       crossing's fabric half takes it through the synchronizer.
      - Bench reset runs with short pulses.
    * - S4
      - A pattern can leave its buffer and overwrite committed data without

@@ -140,28 +140,37 @@ FF, so the assumed driver accounts for about 33 ps of every ``clk`` figure
 at SS and 15 ps at FF. A chip driver that is stronger or weaker than
 ``BUFx2`` moves all of them alike.
 
-Flat skew is over its 100 ps limit at SS, and the requirement of at most
-600 ps from the ``clk`` pin to any core flop or macro is met with 9.4 ps to
-spare. Both are open items of the cluster's sign-off.
+With the wire on both sides of each PMU pin joined (*Top sign-off: first
+whole run*, section "Flat timing with the boundary nets joined"), the same
+databases read 486.5 to 590.6 ps and a skew of 104.1 ps at SS. Flat skew
+is therefore still over its 100 ps limit at SS, and the requirement of at
+most 600 ps from the ``clk`` pin to any core flop or macro is met with
+9.4 ps to spare. Both are open items of the cluster's sign-off.
 
 
 Resets
 ------
 
-``rst_n`` (core) and ``frst_n`` (fabric) are active low and asynchronous at
-the pins. Each enters a ``sync_2ff`` in its own domain (``u_core_reset_sync``
-on ``clk`` and ``u_fabric_reset_sync`` on ``fclk``) and is used
-synchronously behind it, because the ASAP7 scan flops have no asynchronous
-reset. Both clocks must therefore run while their reset is low.
+Both resets are active low and used synchronously, because the ASAP7
+scan flops have no asynchronous reset. ``rst_n`` (core) is asynchronous at
+its pin and enters ``u_core_reset_sync``, a ``sync_2ff`` on ``clk``.
+``frst_n`` (fabric) is asserted at any time and released just after a
+rising edge of ``fclk``, as AHB-Lite's HRESETn is. The AHB slave takes it
+directly, and the fabric half of the crossing takes it through
+``u_fabric_reset_sync`` on ``fclk``. Both clocks must therefore run while
+their reset is low.
 
 ============ ========= ======================== ===============================
 reset        clock     minimum low time         first transfer after the rise
 ============ ========= ======================== ===============================
-``rst_n``    ``clk``   3 cycles, 3 ns           streams and tokens after 8
-                                                ``clk`` cycles
-``frst_n``   ``fclk``  3 cycles, 12 ns          AHB access held with
-                                                HREADYOUT low until the slave
-                                                leaves reset
+``rst_n``    ``clk``   3 cycles, 3 ns           a token at the 8th ``clk``
+                                                edge that samples it high,
+                                                vectors once a route is open
+``frst_n``   ``fclk``  3 cycles, 12 ns          an AHB address phase at the
+                                                first ``fclk`` edge that
+                                                samples it high, answered
+                                                once the crossing has left
+                                                reset
 ============ ========= ======================== ===============================
 
 The minimum is derived from the synchronizers.
@@ -187,8 +196,9 @@ The minimum is derived from the synchronizers.
   period may miss it, and the crossing's hold handshake still resets both
   halves, so no longer ``rst_n`` pulse is needed for the crossing.
 
-The path from each reset pin to its first flop is bounded to 1 ns in the
-cluster's constraints and has no hold check.
+The path from ``rst_n`` to its synchronizer is bounded to 1 ns in the
+cluster's constraints and has no hold check. ``frst_n`` is timed like the
+``ahb_*`` inputs (section "Port budgets").
 
 
 Port budgets
@@ -212,8 +222,9 @@ ports               clock     input max      output max   min      source
 ``scan_in[79]``,    ``fclk``  100 ps         100 ps       0        sign-off configuration, SDC
 ``scan_out[79]``
 ``scan_en``         ``clk``   10 ps          \-           0        sign-off configuration, SDC
-``rst_n``,          \-        1 ns to the    \-           no hold  SDC
-``frst_n``                    synchronizer
+``rst_n``           \-        1 ns to the    \-           no hold  SDC
+                              synchronizer
+``frst_n``          ``fclk``  2.0 ns         \-           0        SDC
 =================== ========= ============== ============ ======== ============================
 
 - Every input is driven by ``BUFx2_ASAP7_75t_L`` and every port carries
@@ -358,8 +369,8 @@ The measured rows come from flat timing of the PMU's seventh routing
 to 0.4 ps. ``make check-flat-timing`` judges both ends of the budget at
 each copy. The register files' clock pins are the late end of the range
 (*PMU clock tree*, section "Seventh routing"), so the PMU's own spread is
-57.5 ps at SS and 44.0 ps at FF, over the 40 ps that the plan gave it. The
-timing views carry the same tree (``min_clock_tree_path`` and
+57.5 ps at SS and 44.0 ps at FF, within the 60 ps and 46 ps of the budget.
+The timing views carry the same tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``: 157.1 to 222.6 ps at SS and 98.4 to 143.5 ps at
 FF, without derates).
 
@@ -374,8 +385,8 @@ The top must meet these figures at each PMU.
   two of them without it.
 - The mean register arrival of each PMU (its clock pin arrival plus the mean
   insertion in its timing model) and every top register lie within 40 ps
-  of each other. With the PMU's own spread of about 58 ps at SS this keeps
-  the flat skew within its limit of 100 ps.
+  of each other, at SS and at FF. Together with the PMU's budget above,
+  this keeps the flat skew within its limit of 100 ps.
 - Each slice register is clocked within 30 ps of the mean register arrival
   of its PMU. The boundary hold below rests on this.
 
@@ -383,7 +394,10 @@ The top's timing reads the PMU's Liberty models, SS and FF, each written in
 a session with one corner from an SDC without a driving cell. Flat timing
 with both netlists and their parasitics checks the boundary. The sign-off
 tool's ASAP7 notes report hold inside a block a few picoseconds worse flat
-than alone, so the PMU closes hold with at least 6 ps to spare.
+than alone. The PMU's seventh routing closes hold with +3.1 ps at its own
+sign-off (*PMU sign-off*, section "Seventh routing: the balanced clock
+tree"), so the flat timing must confirm hold inside the PMU as well as
+at its boundary.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -486,10 +500,12 @@ The minimum delays put each side's hold cells where its clock skew is made.
   (clock-to-output and buffer at FF). The slice register may be clocked up
   to 30 ps late, so the top's input path from the pin needs about 13 ps,
   which the wire and at most one delay cell give.
-- In the flat timing at commit bee7057, hold still misses by 43.5 ps at SS
-  and 34.5 ps at FF on slice registers behind PMU outputs (``u_slice7``
-  behind ``u_pmu7``'s ``rd_data``, ``u_slice4`` behind ``u_pmu4``), while
-  the top timed through the PMU's views passes with +0.4 ps.
+- In the flat timing with the boundary nets joined, on the top of commit
+  bee7057 and the PMU's sixth routing (*Top sign-off: first whole run*,
+  section "Flat timing with the boundary nets joined"), hold misses by
+  7.6 ps at SS and 5.8 ps at FF on slice registers behind the PMUs' read
+  crossbar (``u_slice5/rd_data``, ``u_slice4/rd_data``), while the top
+  timed through the PMU's views passes with +0.4 ps.
 
 Scan ports
 ~~~~~~~~~~

@@ -26,7 +26,7 @@ port                dir   width  function
 ``clk``             in    1      core clock, 1.0 GHz
 ``fclk``            in    1      AHB-Lite clock, 250 MHz, asynchronous to ``clk``
 ``rst_n``           in    1      core reset, active low, asynchronous
-``frst_n``          in    1      fabric reset, active low, asynchronous
+``frst_n``          in    1      fabric reset, active low, released on ``fclk``
 ``vec_wrK_valid``   in    1      write stream K (K = 0, 1)
 ``vec_wrK_ready``   out   1
 ``vec_wrK_data``    in    256
@@ -54,7 +54,12 @@ the chains are stitched by the flow. Chains 8K to 8K+7 run through
 Resets
 ------
 
-Each reset is synchronized in its own domain and used synchronously.
+``rst_n`` may be asserted and released at any time. It is synchronized to
+``clk`` and used synchronously. ``frst_n`` may be asserted at any time and
+is released just after a rising edge of ``fclk``, within the AHB input
+budget, as AHB-Lite's HRESETn is. The AHB slave takes it directly as a
+synchronous reset, and the fabric half of the crossing takes it through a
+synchronizer.
 
 ============ ================== ===============================================
 reset        minimum low time   effect
@@ -74,18 +79,25 @@ reset        minimum low time   effect
   other half confirms that it is in reset too, so a pulse that the other
   clock never samples still resets both halves. The request and acknowledge
   toggles leave reset equal, so no access is seen on exit.
-- While ``rst_n`` is in effect, ``vec_wrK_ready``, ``vec_rdK_valid``,
-  ``tok_in_ready`` and ``tok_out_valid`` are low.
+- ``vec_wrK_ready``, ``vec_rdK_valid``, ``tok_in_ready`` and
+  ``tok_out_valid`` are low at the latest from the 7th rising edge of
+  ``clk`` that samples ``rst_n`` low. ``tok_in_ready`` rises at the 7th edge
+  that samples ``rst_n`` high again, so the first token transfer can come
+  at the 8th. Every route is closed, so no vector moves until the host
+  opens one.
 - An AHB access that is waiting for the core domain when a core reset takes
   effect ends with ERROR, and every access that reaches the core domain
   while it is in reset ends with ERROR. The reset is in effect from at most
   3 ``fclk`` cycles after ``rst_n`` falls until at most 12 ``fclk`` cycles
   after it rises. No access is replayed after either reset.
+- ``ahb_hreadyout`` is high, with OKAY, from the first ``fclk`` edge that
+  samples ``frst_n`` low. The slave leaves reset at the first edge that
+  samples ``frst_n`` high and takes an address phase there. An access
+  taken while the crossing is still leaving its reset waits in its data
+  phase with ``ahb_hreadyout`` low and then completes. IDLE and BUSY get a
+  zero-wait OKAY throughout.
 - A write that is in flight in the core domain when ``frst_n`` falls may or
   may not take effect. Its response is lost with the fabric half.
-- After ``rst_n`` rises, ``clk`` must run for 8 cycles before the first
-  stream or token transfer can be accepted. Every route is closed, so no
-  vector is accepted until the host opens one.
 
 Write and read streams
 ----------------------
@@ -102,6 +114,13 @@ pattern reads, in issue order.
   cycle in which ``vec_rdK_valid`` shows it, is 5 cycles for PMUs 0, 1 and
   5 to 7 and 6 cycles for PMUs 2 to 4, without bank conflicts and with
   ``vec_rdK_ready`` high. The specification's limit is 8.
+- Counted from the rising edge of ``clk`` at which a done is transferred
+  on ``tok_in``, ``tok_out_valid`` rises with the full event 9 edges later,
+  and ``vec_rdK_valid`` with the buffer's first vector 11 edges later for
+  PMUs 0, 1 and 5 to 7 and 12 for PMUs 2 to 4. This holds for a buffer
+  whose write pass has finished, with the read side waiting for it, its
+  read stream open with credits, ``vec_rdK_ready`` and ``tok_out_ready``
+  high, and no other token or event on its way.
 - Each PMU sustains one vector written and one read per cycle (32 GB/s each
   way) for unit, odd and stride-2 patterns with buffers of at least the
   minimum full-rate size, while both streams each way run at once.
@@ -126,9 +145,13 @@ link         ``kind``    meaning
   transfer. One token is accepted per cycle.
 - Every full and free event is sent exactly once. Events are kept in an
   8-bit counter for each PMU and kind and sent round-robin, one per cycle.
-  The order of events across PMUs and kinds is free. ``tok_in_ready`` is low
-  while any counter is within 16 of its maximum, so no event is ever lost
-  while ``tok_out_ready`` is held low.
+  The order of events across PMUs and kinds is free.
+- A counter holds an event from the third cycle after the PMU's
+  ``tk_full`` or ``tk_free`` pulse until the event enters ``tok_out`` or
+  the holding register behind it. ``tok_in_ready`` falls in the cycle after
+  a counter reaches 238, so it is low while any counter is within 16 of
+  its maximum, and no event is ever lost while ``tok_out_ready`` is held
+  low.
 
 Buffers and tokens
 ------------------
@@ -150,9 +173,16 @@ back to free (by a release).
   open buffer's pass has finished. A done that arrives early waits, also
   while every buffer is full. Nothing ends a pass early.
 - A release is counted at once and applied, one per cycle, when the oldest
-  full buffer's read pass has finished.
+  full buffer's read pass has finished. A read pass has finished in the
+  cycle in which the last lanes of its last vector read the banks, the
+  cycle after that vector's issue when it has no conflicts.
 - A done and a release in the same cycle are both counted. The release is
-  judged against the count of full buffers after that cycle's commit.
+  judged against the count of full buffers after that cycle's commit. A
+  done is applied at the earliest in the cycle after it arrives, so a
+  release in the same cycle is judged without that done's commit. On
+  ``tok_in``, which carries one token a cycle, a release sent right after
+  a done, with no other done pending, is judged with that done's commit if
+  the done's write pass has finished.
 - A done that arrives while 15 dones are pending, and a release that arrives
   while no full buffer is left unreleased, are ignored. They set sticky
   error flags (``ERROR`` register) and ``dbg_error``.
@@ -196,7 +226,7 @@ port               dir   note
 ``ahb_hprot``      in    ignored
 ``ahb_hwdata``     in    32 bits
 ``ahb_hready``     in
-``ahb_hreadyout``  out   low while an access waits
+``ahb_hreadyout``  out   low while an access waits, high in reset
 ``ahb_hresp``      out   ERROR with the usual two-cycle response
 ``ahb_hrdata``     out   32 bits
 ================== ===== =====================================
@@ -208,6 +238,8 @@ port               dir   note
   in reset end with ERROR. Nothing is written by an access that ends with
   ERROR, except where a register below says otherwise, and read data is
   zero.
+- A write to a read-only register changes nothing. It ends with ERROR in a
+  PMU's window and with OKAY at ``ID`` and ``ERRORS``.
 - Every other access crosses into the core domain and waits there for its
   register. Accesses are carried out one at a time, in order.
 
@@ -241,11 +273,15 @@ offset  name          acc  fields
 
 Route registers:
 
-- A write with EN = 0 closes the stream. It is always accepted. A write
-  stream stops taking vectors and sends those it holds. A read stream drops
-  its PMU's read enable, and the vectors already issued are still
-  delivered.
-- IDLE is 1 while the stream is closed and holds no vector on its way.
+- A write with EN = 0 closes the stream. It is always accepted and changes
+  only EN, and the PMU field keeps its value. A write stream stops taking
+  vectors and sends those it holds. A read stream drops its PMU's read
+  enable, and the vectors already issued are still delivered.
+- IDLE is 1 while the stream is closed and holds no vector on its way. A
+  closed write stream is idle once its input buffer is empty and its PMU
+  has taken every vector from its write FIFO (all 8 write credits back). A
+  closed read stream is idle once its drain time has passed and its FIFO
+  and output register are empty.
 - A write with EN = 1 opens the stream to PMU. It is refused with ERROR,
   changing nothing, while IDLE is 0, or while the other stream of the same
   direction is open or not idle with the same PMU. Opening a read stream
@@ -253,7 +289,8 @@ Route registers:
 - At reset every route is closed and idle, PMU field 0.
 
 ``HALT``: bit n holds PMU n's generators at a vector boundary. With bit 8
-set, an error in any PMU sets bits 7:0. The host clears them by writing.
+set, bits 7:0 are set in every cycle in which any PMU's ``dbg_error`` is
+high, so the host clears the PMUs' ``ERROR`` flags before it clears them.
 
 Snapshot: every PMU copies its status registers to their shadow copies in
 one and the same ``clk`` cycle.
@@ -281,19 +318,24 @@ offset  name           acc  fields
 0x40    ``STATE``      RO   [0] RUN, [1] HALTED, [3:2] write buffer, [5:4] read buffer,
                             [8:6] F full, [11:9] O open write, [14:12] U committed
                             unread, [19:16] pending dones, [23:20] pending releases
-0x44    ``WR_POS01``   RO   [11:0] i0, [27:16] i1 of the write generator
-0x48    ``WR_POS2``    RO   [11:0] i2 of the write generator
+0x44    ``WR_POS01``   RO   [11:0] i0, [27:16] i1 of the next vector that the write
+                            generator issues (0 between passes)
+0x48    ``WR_POS2``    RO   [11:0] i2 of the same vector
 0x4C    ``RD_POS01``   RO   as ``WR_POS01``, read generator
 0x50    ``RD_POS2``    RO   as ``WR_POS2``, read generator
 0x54    ``EV_WR``      RO   vectors written
 0x58    ``EV_RD``      RO   vectors read
 0x5C    ``EV_REPLAY``  RO   cycles in which a write or read vector was replayed
-0x60    ``EV_WSTALL``  RO   cycles in which the write side was running and stalled
-                            for a free buffer
-0x64    ``EV_RSTALL``  RO   cycles in which the read side was running and stalled
-                            for a committed buffer or a credit
+0x60    ``EV_WSTALL``  RO   cycles in which the generators may issue and the write
+                            side has no pass open and no free buffer, whether or
+                            not a vector waits
+0x64    ``EV_RSTALL``  RO   cycles in which the generators may issue and the read
+                            side has no pass open and no committed unread buffer,
+                            or could issue its next vector but holds no credit
 0x68    ``ERROR``      W1C  [0] done overflow, [1] release with no full buffer,
-                            [11:8] code of the first error (1 or 2, 0 while no flag)
+                            [11:8] code of the first error (1 or 2, and 1 when both
+                            come in one cycle), kept until both flags are clear,
+                            0 while no flag
 0x6C    ``CHECK``      RO   cause of the last refused start: [0] buffer size or
                             count, [1] a zero c0, c1 or c2, [2] write pattern outside
                             the buffer, [3] read pattern outside the buffer
@@ -301,7 +343,10 @@ offset  name           acc  fields
 ======= ============== ==== ==========================================================
 
 Other offsets are unmapped and end with ERROR. Every register resets to 0.
-Event counters wrap at 2^32 and clear when RUN rises.
+Event counters wrap at 2^32 and clear when RUN rises. The generators may
+issue while RUN is 1, the PMU's ``HALT`` bit is clear and no stop is under
+way. A stall cycle may also count in ``EV_REPLAY``. A new error raised in
+the cycle of a write that clears its flag leaves the flag set.
 
 Start and stop:
 
@@ -310,7 +355,13 @@ Start and stop:
   the cause. The check needs S a non-zero multiple of 32, B x S at most
   4096, every count non-zero, and the lowest and highest offset of each
   pattern (taken over all lanes and vectors, without wrapping) inside
-  0 to S - 1.
+  0 to S - 1. With ``NUM_BANKS`` = 8 the scratchpad holds 2048 words, the
+  bank is ``a[2:0]``, the row ``a[10:4]`` and the half ``a[3]``, S is a
+  multiple of 16 and B x S is at most 2048.
+- The check takes 98 cycles, so at the PMU's ports ``cfg_ack`` answers the
+  write 100 cycles after its ``cfg_valid``, where other accesses take 2.
+  The PMU runs from the cycle before ``cfg_ack`` is high. Vectors and
+  tokens that reach its ports before then are handled as while RUN is 0.
 - Writing RUN = 1 while RUN is 1 changes nothing.
 - Writing RUN = 0 stops the PMU: both generators stop at the next vector
   boundary, vectors waiting for the write side are discarded (each returns
@@ -324,7 +375,9 @@ Partition ports (``pmu``)
 
 Every input is registered at the port edge and every output comes from a
 register, so each path between the top and a PMU is register to register.
-The PMU has no clock of its own and no asynchronous input.
+The PMU has no clock of its own and no asynchronous input. Every input is
+ignored at the first rising edge of ``clk`` that samples ``rst_n`` high and
+taken from the second. The top's reset pipeline drives none sooner.
 
 ==================== ===== ====== ===========================================================
 port                 dir   width  function

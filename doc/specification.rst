@@ -44,7 +44,7 @@ Scratchpad
 ~~~~~~~~~~
 
 Words are 32 bits and a vector is eight words, one per lane. The scratchpad
-holds 4096 words in ``NUM_BANKS`` = 16 banks. The parameter accepts 8 to 16,
+holds 4096 words in ``NUM_BANKS`` = 16 banks. ``NUM_BANKS`` is 8 or 16,
 and the cluster uses 16, which gives its 128 macros. Each bank is one
 ``fakeregfile_128x64`` behind the wrapper ``bank_ram``. The macro is 1R1W
 with 128 rows of 64 bits and a bit write mask, and its ``wclk`` and ``rclk``
@@ -439,8 +439,12 @@ the counters therefore depend on registered state only, and
 ``tok_out_ready`` only loads the two output registers. While
 ``tok_out_ready`` is high, one event leaves per cycle.
 
-An event is shown on ``tok_out`` 5 cycles after the commit or free that
-made it, when no other event is waiting.
+An event passes five registers: the PMU's ``tk_full`` or ``tk_free``,
+loaded at the edge that takes the commit or free, the slice, the router's
+input register, its counter and ``tok_out``. With no other event waiting,
+``tok_out_valid`` therefore rises 4 edges after the commit or free.
+*Golmud-PMU interface*, section "Write and read streams", counts it from
+the ports.
 
 ``tok_in_ready`` is registered from the registered counts. It falls in the
 cycle after any count reaches 238, so it is low whenever a count is within
@@ -470,12 +474,16 @@ or event path would still fit the limit of 239.
 Resets
 ~~~~~~
 
-Each reset is synchronized by ``sync_2ff`` in its own domain and used
-synchronously, because ASAP7 scan flops have no asynchronous reset. The
-core reset reaches the eight PMUs through pipelines of equal depth, so
-every PMU leaves reset in the same cycle. Every clock gate is enabled while
-its domain is in reset, so a synchronous reset also reaches registers
-behind closed gates.
+Both resets are used synchronously, because ASAP7 scan flops have no
+asynchronous reset. ``rst_n`` is synchronized by ``sync_2ff`` on ``clk``.
+``frst_n`` is released synchronously to ``fclk``, as AHB-Lite's HRESETn
+is, so the AHB slave takes it directly and can take an address phase at
+the first ``fclk`` edge with ``frst_n`` high. The fabric half of the
+crossing takes ``frst_n`` through its own ``sync_2ff`` and leaves reset
+later. The core reset reaches the eight PMUs through pipelines of equal
+depth, so every PMU leaves reset in the same cycle. Every clock gate is
+enabled while its domain is in reset, so a synchronous reset also reaches
+registers behind closed gates.
 
 The AHB crossing has one half in each domain. A reset of either domain
 resets both halves. The domain that sees its reset asserts a crossing reset
@@ -772,19 +780,16 @@ Each budget below holds at SS and at FF, checked at each corner on its own.
 budget                                              SS (ps)     FF (ps)
 =================================================== =========== ===========
 ``clk`` pin to every PMU clock pin                  300         300
-PMU clock pin to any flop or macro clock pin        250         250
 ``clk`` pin to any flop or macro clock pin          600         600
-spread inside one PMU                               40          40
-spread of the PMU mean arrivals and top registers   60          60
 skew across the flat design                         100         100
 =================================================== =========== ===========
 
-The PMU's budget of 250 ps is one figure for all eight placements. Top and
-PMU together need at most 550 ps, which leaves 50 ps of the 600 ps limit.
-The 40 ps inside the PMU and 60 ps at the top add up to the flat limit. The
-routed PMU misses its 250 ps and 40 ps, and its budget is being reworked
-into one figure with a tolerance (*Golmud-PMU integration notes*, section
-"Partition clock latency").
+The PMU's clock latency budget, one figure for all eight placements, and
+the spread allowed between the PMU mean arrivals and the top registers are
+given in *Golmud-PMU integration notes*, section "Partition clock
+latency". Together they split the flat skew limit between the levels, and
+with the top's 300 ps they keep every sink within 600 ps of the ``clk``
+pin.
 
 ``fclk`` clocks only the AHB slave and its half of the crossing. Clock
 gates are ICG cells behind ``clock_gate``, one for each bank port, each
@@ -1051,21 +1056,28 @@ commit bee7057.
        on the top's tracks. Channels at the 12 um limit would widen the L
        by about 7 um and break the die-area goal.
    * - clock insertion
-     - 300 ps top, 250 ps PMU, 600 ps total
+     - 300 ps top, 600 ps total
      - The 600 ps from the ``clk`` pin to any flop or macro is split into at
-       most 300 ps to the PMU clock pins and at most 250 ps inside the PMU,
-       which leaves 50 ps. The flat skew limit of 100 ps is split into
-       60 ps at the top and 40 ps inside the PMU (section "Clocks"). The
-       flat insertion is 475.6 to 590.6 ps at SS. The PMU's tree exceeds
-       its share (238.2 ps without a driver) and its figure is being
-       reworked (*Golmud-PMU integration notes*, section "Partition clock
-       latency").
+       most 300 ps to the PMU clock pins and the PMU's clock latency
+       budget. That budget and the split of the 100 ps flat skew limit
+       between the levels are in *Golmud-PMU integration notes*, section
+       "Partition clock latency". The flat insertion is 486.5 to 590.6 ps
+       at SS on the top of commit bee7057.
    * - hold buffers
      - under 10% of cell area
      - The plan takes 4,000 hold buffers at the macro inputs, 260 um2 of
        3,600 um2 of PMU cells (7.2%), since the macros ask for 50 ps of hold
-       at every corner. The flat timing measures 4.7% in the PMU, 4.3% at
-       the top and 4.6% flat.
+       at every corner. The share counts every cell that a hold repair or
+       an ECO inserts for hold: the ``holdN`` buffers of ``repair_timing``
+       and the ``hold_hop_N`` delay cells of the route after the ECO. The
+       flat timing of the top's third whole sign-off run (commit bee7057,
+       *Top sign-off: first whole run*) read 4.7% in the PMU, 4.3% at the
+       top and 4.6% flat, but it counted the ``holdN`` buffers alone and
+       left out the ``hold_hop`` cells. The top's stage summary after the
+       route after the ECO, which counts both, read 7,942 hold buffers,
+       5.4% of cell area (*Top detailed routing*, section "Trunk rework
+       routed, slew repair after the ECO route"). The share under this
+       rule is not yet measured.
    * - static IR drop
      - 1% PMU, 2% top
      - The drops of the two levels add, so the 3% per rail is shared out,
