@@ -24,9 +24,12 @@ module tb_cluster;
   end
 
   // fclk drifts slowly against clk, so the crossings see every phase
+  real fclk_rise_time = -1.0;
+
   initial begin
     #(FCLK_PHASE_NS);
     forever begin
+      fclk_rise_time = $realtime;
       fclk = 1;
       #(FCLK_HIGH_NS);
       fclk = 0;
@@ -37,7 +40,7 @@ module tb_cluster;
   // RESET DRIVERS
   // The test sequences run in a class, so every DUT input is driven from a module process.
   real core_reset_ns = 0.0;
-  real fabric_reset_ns = 0.0;
+  int  fabric_reset_cycles = 0;
   bit  core_reset_go = 0;
   bit  fabric_reset_go = 0;
 
@@ -52,10 +55,17 @@ module tb_cluster;
     core_reset_go = 0;
   end
 
+  // frst_n is driven like AHB-Lite's HRESETn. It changes just after an fclk rising edge (the edge
+  // of the request, or else the next one) and is sampled low by exactly fabric_reset_cycles edges.
+  localparam real FRST_DELAY_NS = 0.5;
+
   initial forever begin
     wait (fabric_reset_go);
+    if ($realtime != fclk_rise_time) @(posedge fclk);
+    #(FRST_DELAY_NS);
     frst_n = 0;
-    #(fabric_reset_ns);
+    repeat (fabric_reset_cycles) @(posedge fclk);
+    #(FRST_DELAY_NS);
     frst_n = 1;
     fabric_reset_go = 0;
   end
@@ -579,6 +589,7 @@ module tb_cluster;
 
   // one master process runs every beat list, with pipelined address and data phases
   bit ahb_request = 0;
+  bit ahb_at_release = 0;                // first address phase at the edge that ends a fabric reset
   int ahb_timeout_fclk = 4000;
 
   initial begin
@@ -738,11 +749,19 @@ module tb_cluster;
         result_time.push_back(0.0);
       end
       @(posedge fclk);
-      if (!frst_n) return;
+      if (!frst_n && !ahb_at_release) return;
       address_beat = 0;
       data_beat = -1;
       next = 1;
       drive_address(0);
+
+      // No data phase comes before this address phase, so the interconnect gives HREADY from its
+      // default slave, high, whatever the slave drives in reset.
+      if (ahb_at_release) begin
+        drv_other_phase = 1;
+        drv_other_ready = 1;
+      end
+
       waited = 0;
       error_first = 0;
       while (address_beat >= 0 || data_beat >= 0) begin
@@ -982,9 +1001,9 @@ module tb_cluster;
     task automatic bench_start();
       traffic_on = 1;
       rst_fall_cycle = 0;
-      fabric_reset_ns = 30.0 * period_ns + 0.3;
+      fabric_reset_cycles = 8;
       fabric_reset_go = 1;
-      core_reset_ns = fabric_reset_ns + 7.1;
+      core_reset_ns = 30.0 * period_ns + 7.4;
       core_reset_go = 1;
       wait (!core_reset_go);
       rst_rise_cycle = cycle;
@@ -2547,10 +2566,66 @@ module tb_cluster;
 
     // FABRIC RESET
     // the first access after a fabric reset starts in the first fclk cycle after frst_n rises
-    task automatic fabric_reset(real low_ns);
-      fabric_reset_ns = low_ns;
+    task automatic fabric_reset(int cycles);
+      fabric_reset_cycles = cycles;
       fabric_reset_go = 1;
       wait (!fabric_reset_go);
+    endtask
+
+    // HREADYOUT is high with OKAY at every fclk edge of a pulse after the first that samples frst_n
+    // low, and at that one too when no data phase is waiting there. Returns at the first edge that
+    // samples frst_n high, which must see the same.
+    task automatic check_reset_outputs(int cycles, bit idle, string what);
+      int low_edges = 0;
+      wait (!frst_n);
+      do begin
+        @(posedge fclk);
+        if (!frst_n) low_edges++;
+        if (!frst_n && (low_edges > 1 || idle) && (!ahb_hreadyout || ahb_hresp))
+          fail($sformatf("%s: HREADYOUT %0d HRESP %0d at fclk edge %0d of a %0d-cycle frst_n pulse", what, ahb_hreadyout, ahb_hresp, low_edges, cycles));
+      end while (!frst_n);
+      if (low_edges != cycles) fail($sformatf("%s: frst_n sampled low by %0d fclk edges, driven for %0d", what, low_edges, cycles));
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("%s: HREADYOUT %0d HRESP %0d at the first fclk edge with frst_n high", what, ahb_hreadyout, ahb_hresp));
+    endtask
+
+    // returns as frst_n rises, like fabric_reset, and the check finishes one edge later
+    task automatic checked_fabric_reset(int cycles, bit idle, string what);
+      fork
+        check_reset_outputs(cycles, idle, what);
+      join_none
+      fabric_reset(cycles);
+    endtask
+
+    // A pulse with the master idle, and the beats of the list from the first fclk edge that samples
+    // frst_n high. The next quiet_edges edges must also see HREADYOUT high and HRESP low.
+    task automatic beats_at_release(int cycles, int quiet_edges, string what);
+      real release_edge = 0.0;
+      fork
+        fabric_reset(cycles);
+        begin
+          wait (!frst_n);
+          wait_fclk(cycles - 1);
+          ahb_at_release = 1;
+          ahb_execute();
+          ahb_at_release = 0;
+        end
+        begin
+          check_reset_outputs(cycles, 1, what);
+          release_edge = $realtime;
+          if (!(ahb_hsel == beat_sel[0] && ahb_htrans == beat_trans[0] && ahb_haddr[11:0] == beat_addr[0][11:0] && ahb_hready))
+            fail($sformatf("%s: first address phase not at the first fclk edge with frst_n high", what));
+          for (int edge_index = 1; edge_index <= quiet_edges; edge_index++) begin
+            @(posedge fclk);
+            if (!ahb_hreadyout || ahb_hresp)
+              fail($sformatf("%s: HREADYOUT %0d HRESP %0d at fclk edge %0d after the first with frst_n high", what, ahb_hreadyout, ahb_hresp, edge_index));
+          end
+        end
+      join
+      for (int b = 0; b < beat_addr.size(); b++)
+        if (result_resp[b] != RESP_OKAY) fail($sformatf("%s: beat %0d at %h ended with response %0d (0 OKAY, 1 ERROR, 3 none)", what, b, beat_addr[b], result_resp[b]));
+      $display("%s: OKAY, last beat done %0d fclk cycles after the first edge with frst_n high", what,
+               int'((result_time[beat_addr.size() - 1] - release_edge) / FCLK_PERIOD_NS));
     endtask
 
     task automatic test_reset_fabric();
@@ -2560,12 +2635,13 @@ module tb_cluster;
       int resp;
       bit [31:0] value;
       int taken;
+      int waits;
 
       // in mid-traffic: the core domain runs on
       pair_traffic(24);
       wait_cycles(100);
       taken = vectors_taken[0] + vectors_taken[1];
-      fabric_reset(10.0 * FCLK_PERIOD_NS);
+      checked_fabric_reset(10, 1, "fabric reset in mid-traffic");
       if (vectors_taken[0] + vectors_taken[1] < taken + 40) fail("the streams stopped during a fabric reset");
       ahb_check(REG_ID);
       ahb_check(route_offset(0));
@@ -2578,8 +2654,7 @@ module tb_cluster;
         ahb_raw(1, pmu_address(2, PMU_WR_BASE), 32'h321, resp, value);
         begin
           wait_address_phase();
-          #(0.5);
-          fabric_reset(3.0 * FCLK_PERIOD_NS);
+          checked_fabric_reset(3, 0, "WR_BASE write at a fabric reset");
         end
       join
       ahb_read(pmu_address(2, PMU_WR_BASE), value, CHECK_NONE);
@@ -2600,8 +2675,7 @@ module tb_cluster;
         ahb_raw(1, pmu_address(2, PMU_CTRL), 1, resp, value);
         begin
           wait_address_phase();
-          #(0.5);
-          fabric_reset(3.0 * FCLK_PERIOD_NS);
+          checked_fabric_reset(3, 0, "start write at a fabric reset");
         end
       join
       ahb_read(pmu_address(2, PMU_CTRL), value, CHECK_NONE);
@@ -2620,27 +2694,48 @@ module tb_cluster;
         ahb_raw(0, pmu_address(2, PMU_STATE), 0, resp, value);
         begin
           wait_address_phase();
-          #(0.5);
-          fabric_reset(3.0 * FCLK_PERIOD_NS);
+          checked_fabric_reset(3, 0, "STATE read at a fabric reset");
         end
       join
       ahb_check(pmu_address(2, PMU_STATE));
       ahb_check(REG_HALT);
 
+      // accesses at the first fclk edge with frst_n high
+      ahb_clear();
+      ahb_add(1, REG_HALT, 32'h175);
+      beats_at_release(3, 0, "HALT write at the end of a 3-cycle fabric reset");
+      ahb_check(REG_HALT);
+      ahb_clear();
+      ahb_add(0, REG_HALT);
+      beats_at_release(12, 0, "HALT read at the end of a 12-cycle fabric reset");
+
+      // IDLE transfers with HSEL from the first edge, then a read that finds HALT unchanged
+      ahb_clear();
+      for (int i = 0; i < 4; i++) ahb_add(i % 2, REG_HALT, 32'h0FF, IDLE);
+      ahb_add(0, REG_HALT);
+      beats_at_release(3, 4, "IDLE transfers after a fabric reset");
+      ahb_write(REG_HALT, 0);
+
       // A short pulse in mid-traffic, then a write driven in the first fclk cycle that begins after
-      // frst_n rises. The slave holds HREADYOUT low until its own reset ends, then takes it.
+      // frst_n rises. The slave has left reset at the edge before, so HREADYOUT is high and the
+      // address phase is taken at once. The write waits in its data phase for the crossing.
       pair_traffic(16);
       wait_cycles(80);
-      fabric_reset(3.0 * FCLK_PERIOD_NS);
+      checked_fabric_reset(3, 1, "short fabric reset in mid-traffic");
       rise_time = $realtime;
       fork
         ahb_write(REG_HALT, 32'h004);
         begin
           do @(posedge fclk); while (!(ahb_hsel && ahb_htrans[1]));
           presented = $realtime - rise_time;
-          while (!ahb_hready) @(posedge fclk);
           if (presented > 2.0 * FCLK_PERIOD_NS) fail($sformatf("first access after the fabric reset: driven %0.1f ns after frst_n rose", presented));
-          $display("first AHB access after the fabric reset: address phase from %0.1f ns, taken %0.1f ns after frst_n rose", presented, $realtime - rise_time);
+          if (!ahb_hready) fail($sformatf("first access after the fabric reset: HREADYOUT low at its address phase, %0.1f ns after frst_n rose", presented));
+          waits = 0;
+          do begin
+            @(posedge fclk);
+            waits++;
+          end while (!ahb_hready);
+          $display("first AHB access after the fabric reset: address phase taken %0.1f ns after frst_n rose, %0d wait states", presented, waits - 1);
         end
       join
       ahb_check(REG_HALT);
