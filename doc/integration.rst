@@ -173,7 +173,8 @@ reset        clock     minimum low time         first transfer after the rise
                                                 reset
 ============ ========= ======================== ===============================
 
-The minimum is derived from the synchronizers.
+The minimum is derived from the synchronizers and, for ``frst_n``, from the
+AHB slave.
 
 - A low pulse that is asynchronous to the clock is certain to be sampled
   by the synchronizer's first flop only if it spans one whole clock period
@@ -191,6 +192,11 @@ The minimum is derived from the synchronizers.
   "Resets") add two cycles of margin for the pulse to shrink on the chip's
   reset network, and they are the pulses that the bench drives in
   mid-traffic for each reset alone.
+- ``frst_n`` is sampled directly by the AHB slave. An assertion between
+  two ``fclk`` edges can leave the slave's registers metastable at the
+  first edge, and the following edges, which also sample it low, reset
+  them, so the 3 cycles cover the slave too. Its release must meet the
+  ``fclk`` setup and hold of the ``ahb_*`` inputs.
 - ``rst_n`` also reaches the fabric half of the AHB crossing through its
   own synchronizer on ``fclk``. A core pulse shorter than an ``fclk``
   period may miss it, and the crossing's hold handshake still resets both

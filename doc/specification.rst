@@ -480,7 +480,9 @@ asynchronous reset. ``rst_n`` is synchronized by ``sync_2ff`` on ``clk``.
 is, so the AHB slave takes it directly and can take an address phase at
 the first ``fclk`` edge with ``frst_n`` high. The fabric half of the
 crossing takes ``frst_n`` through its own ``sync_2ff`` and leaves reset
-later. The core reset reaches the eight PMUs through pipelines of equal
+later. Until then the slave holds such an access in its data phase with
+HREADYOUT low, so nothing crosses while the logic behind the port is in
+reset. The core reset reaches the eight PMUs through pipelines of equal
 depth, so every PMU leaves reset in the same cycle. Every clock gate is
 enabled while its domain is in reset, so a synchronous reset also reaches
 registers behind closed gates.
