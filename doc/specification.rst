@@ -925,6 +925,13 @@ The RTL is frozen at commit b2b38c9, from which both levels are built.
 From then on a change to rtl/ needs a reason from a report, a review or a
 failing test, and its commit gives that reason.
 
+=========== ================================================================
+commit      change after the freeze
+=========== ================================================================
+e486324     AHB slave reset by ``frst_n`` itself, HREADYOUT high in reset
+            (top only; the PMU is unchanged)
+=========== ================================================================
+
 The outlines were measured at the floorplan stage of each level, and the
 locked limits hold each die area as a goal from the freeze on.
 
