@@ -57,6 +57,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# frst_n is released on an fclk edge, as AHB-Lite's HRESETn, and has the AHB
+# inputs' budget (Golmud-PMU interface, Resets).
+[[timing.port]]
+name = "frst_n"
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.01]
