@@ -11,6 +11,13 @@ PMU_LIB_SS = $(ROOT)/$(PMU_VIEWS)/pmu_ss.lib
 PMU_LIB_FF = $(ROOT)/$(PMU_VIEWS)/pmu_ff.lib
 PMU_GDS = $(ROOT)/$(PMU_VIEWS)/final.gds
 
+# The repairs on the routed top read PMU_REPAIR_VIEWS, the final views when
+# the top was built on the trial views (make PMU_VIEWS=build/pmu/trial
+# PMU_REPAIR_VIEWS=build/pmu top-gds).
+PMU_REPAIR_VIEWS ?= $(PMU_VIEWS)
+PMU_REPAIR_LIB_SS = $(ROOT)/$(PMU_REPAIR_VIEWS)/pmu_ss.lib
+PMU_REPAIR_LIB_FF = $(ROOT)/$(PMU_REPAIR_VIEWS)/pmu_ff.lib
+
 include flow/pmu.mk
 include flow/pmu_cluster.mk
 include scripts/checks.mk

@@ -12,6 +12,13 @@ PMU_LIB_FF ?= $(CLUSTER_ROOT)/build/pmu/pmu_ff.lib
 PMU_GDS ?= $(CLUSTER_ROOT)/build/pmu/final.gds
 CLUSTER_VIEWS = $(PMU_LEF) $(PMU_LIB_SS) $(PMU_LIB_FF)
 
+# Timing views of the repairs on the routed top. A top built on the PMU's
+# trial views is repaired on its final ones, whose clock tree reads 13 ps
+# earlier at SS and FF, so that hold into the slices counts the final
+# clock-to-output.
+PMU_REPAIR_LIB_SS ?= $(PMU_LIB_SS)
+PMU_REPAIR_LIB_FF ?= $(PMU_LIB_FF)
+
 # The platform's list plus DFFHQx4, which has no scan twin. It must be given on
 # make's command line because the platform's config overwrites it.
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -25,6 +32,11 @@ CLUSTER_ORFS_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/pmu_cluster/base
 CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
 	FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
 	openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+
+CLUSTER_REPAIR_ENV = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) \
+	FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) \
+	PMU_LIB_SS=$(PMU_REPAIR_LIB_SS) PMU_LIB_FF=$(PMU_REPAIR_LIB_FF)
+CLUSTER_OPENROAD_REPAIR = $(CLUSTER_REPAIR_ENV) openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 CLUSTER_SCRIPTS = $(CLUSTER_FLOW)/setup.tcl $(CLUSTER_FLOW)/checks.tcl \
 	$(CLUSTER_ROOT)/flow/common/kit.tcl $(CLUSTER_ROOT)/flow/common/report.tcl
@@ -124,6 +136,7 @@ PYTHON_EXE ?= python3
 CLUSTER_BACK = $(CLUSTER_ROOT)/flow/pmu_cluster/level.tcl $(CLUSTER_ROOT)/flow/common/backend.tcl \
 	$(CLUSTER_ROOT)/flow/common/kit.tcl $(CLUSTER_ROOT)/flow/common/report.tcl \
 	$(CLUSTER_ROOT)/constraints/pmu_cluster.sdc $(CLUSTER_VIEWS)
+CLUSTER_REPAIR_BACK = $(filter-out $(PMU_LIB_SS) $(PMU_LIB_FF),$(CLUSTER_BACK)) $(PMU_REPAIR_LIB_SS) $(PMU_REPAIR_LIB_FF)
 
 $(CLUSTER_BUILD)/stamps/grt: $(CLUSTER_BUILD)/6_cts.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/grt.tcl \
@@ -150,23 +163,21 @@ $(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
 		flow/common/route_fix.sh $(CLUSTER_BUILD) $(CLUSTER_BUILD)/logs/8_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_fix.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_REPAIR_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \
 		$(CLUSTER_ROOT)/flow/common/eco.tcl)
 
 $(CLUSTER_BUILD)/9_eco.odb: $(CLUSTER_BUILD)/stamps/eco
-	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_extract.log $(CLUSTER_ROOT)/flow/common/extract.tcl
-	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_eco.log $(CLUSTER_ROOT)/flow/common/eco.tcl
+	$(CLUSTER_OPENROAD_REPAIR) -log $(CLUSTER_BUILD)/logs/9_extract.log $(CLUSTER_ROOT)/flow/common/extract.tcl
+	$(CLUSTER_OPENROAD_REPAIR) -log $(CLUSTER_BUILD)/logs/9_eco.log $(CLUSTER_ROOT)/flow/common/eco.tcl
 
 $(CLUSTER_BUILD)/stamps/eco_route: $(CLUSTER_BUILD)/9_eco.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_start.spef $(CLUSTER_BACK) \
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_start.spef $(CLUSTER_REPAIR_BACK) \
 		$(CLUSTER_ROOT)/flow/common/eco_route.tcl $(CLUSTER_ROOT)/flow/pmu_cluster/eco_route.tcl \
 		$(CLUSTER_ROOT)/flow/common/route_attempts.sh $(CLUSTER_ROOT)/flow/common/route_pins.tcl)
 
 # Run again on DRT-1231 as the PMU's (route_attempts.sh).
 $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
-	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
-		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
-		flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
+	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
 		$(CLUSTER_BUILD)/logs/9_eco_route.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 # The route after the ECO leaves a few violations and pins over the slew
@@ -174,34 +185,30 @@ $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
 # violations' are routed again (flow/common/eco_fix.tcl), again on DRT-1231 as
 # above. A session of its own first extracts the route.
 $(CLUSTER_BUILD)/stamps/eco_fix: $(CLUSTER_BUILD)/9_eco_route.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_route_drc.rpt $(CLUSTER_BACK) \
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_route_drc.rpt $(CLUSTER_REPAIR_BACK) \
 		$(CLUSTER_ROOT)/flow/common/eco_fix.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
 		$(CLUSTER_ROOT)/flow/common/route_pins.tcl $(CLUSTER_ROOT)/flow/common/reroute.tcl)
 
 $(CLUSTER_BUILD)/9_fix.odb: $(CLUSTER_BUILD)/stamps/eco_fix
-	export ECO_FIX_PHASE=extract; $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/9_fix_extract.log $(CLUSTER_ROOT)/flow/common/eco_fix.tcl
-	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
-		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
-		flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \
+	export ECO_FIX_PHASE=extract; $(CLUSTER_OPENROAD_REPAIR) -log $(CLUSTER_BUILD)/logs/9_fix_extract.log $(CLUSTER_ROOT)/flow/common/eco_fix.tcl
+	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \
 		$(CLUSTER_BUILD)/logs/9_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 # Its last violations are routed again once more (flow/common/eco_clean.tcl).
 $(CLUSTER_BUILD)/stamps/eco_clean: $(CLUSTER_BUILD)/9_fix.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_fix_drc.rpt $(CLUSTER_BACK) \
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_fix_drc.rpt $(CLUSTER_REPAIR_BACK) \
 		$(CLUSTER_ROOT)/flow/common/eco_clean.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
 		$(CLUSTER_ROOT)/flow/common/route_pins.tcl $(CLUSTER_ROOT)/flow/common/reroute.tcl)
 
 $(CLUSTER_BUILD)/9_clean.odb: $(CLUSTER_BUILD)/stamps/eco_clean
-	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
-		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
-		flow/common/route_attempts.sh flow/common/eco_clean.tcl $(CLUSTER_BUILD)/eco_clean_pins.txt \
+	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_clean.tcl $(CLUSTER_BUILD)/eco_clean_pins.txt \
 		$(CLUSTER_BUILD)/logs/9_clean.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_clean.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_clean.odb)
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_REPAIR_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_clean.odb)
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/stamps/final
-	export FLOW_FINAL_INPUT=9_clean.odb; $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/10_final.log $(CLUSTER_ROOT)/flow/common/final.tcl
+	export FLOW_FINAL_INPUT=9_clean.odb; $(CLUSTER_OPENROAD_REPAIR) -log $(CLUSTER_BUILD)/logs/10_final.log $(CLUSTER_ROOT)/flow/common/final.tcl
 
 # GDS
 # The PMU's layout is merged in from its own GDS.
