@@ -352,3 +352,19 @@ tree balanced in its own stage, see *PMU clock tree*) was signed off with
 checks**. Setup is +10.4 ps and hold +3.1 ps; the cell area fell from
 5,319.5 to 5,308.6 um2 and power from 39.37 to 38.97 mW (runs/signoff.csv).
 The views now read their parasitics before the SDC (commit b831c97).
+
+Rebuilt on a new machine (commit 35f849f)
+-----------------------------------------
+
+The build folder was empty on a new machine, and the PMU was built again
+by ``make pmu-gds pmu-views`` (8 threads) from synthesis to the views,
+from 16:24 to 19:41 by the machine's clock, with the top's run beside it
+from 17:24. The global route read -200.4 ps before its repair and
+-33.2 ps (TNS -72.5 ps), hold +1.9 ps after it, as in the seventh routing,
+and the final stage setup +10.4 ps and hold +3.1 ps. The stage summaries
+now count hold cells by the flat check's rule (commit 35f849f), which
+changes no cell. ``signoff run signoff/pmu.toml -j 4 --record`` gave
+**SIGNOFF PASS, 28 checks** in 53 minutes with the same 14 figures, and
+runs/signoff.csv did not change. The views are the same to the digit
+(``min_clock_tree_path`` 157.1 ps and ``max_clock_tree_path`` 222.6 ps at
+SS).

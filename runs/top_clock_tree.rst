@@ -280,3 +280,41 @@ The top's own registers span 70.6 to 74.3 ps, and their mean (500.1 ps)
 lies 15 ps after the PMUs' (clock pin plus the middle of the view's tree).
 The clock-tree stage repaired to setup -8.2 ps and hold +9.3 ps; the
 global route repaired to setup -32.0 ps (TNS -104.4 ps) and hold -13.1 ps.
+
+With the mended AHB slave, on the PMU's trial views
+---------------------------------------------------
+
+The AHB slave's reset changed (commit e486324), so the top was built again
+from synthesis. To start it before the PMU was routed, it was built on the
+PMU's trial views, written from the PMU's global route
+(``make PMU_VIEWS=build/pmu/trial top-gds`` at commit 6200b35, 8 threads,
+beside the PMU's own run). The trial views' clock tree reads about 13 ps
+later than the final views' at both corners:
+
+============================== ====================== ======================
+``min`` to ``max_clock_tree``  trial views (7_grt)    final views
+============================== ====================== ======================
+SS                             173.8 to 233.0 ps      157.1 to 222.6 ps
+FF                             112.0 to 156.6 ps      98.4 to 143.5 ps
+============================== ====================== ======================
+
+The taps aim at the PMU pins' mean plus the middle of the view's tree, so
+the top's registers stand about 13 ps later than they would on the final
+views. Clock figures of the stage, before repair:
+
+============================== ====================== ======================
+SS                             this run               seventh routing's views
+============================== ====================== ======================
+clk pin to PMU clock pins      293.9 to 297.3 ps      294.9 to 298.3 ps
+top registers                  491.1 to 570.9 ps      476.8 to 547.3 ps
+top registers' spread          79.9 ps                70.6 ps
+flat skew (estimate)           103.2 ps               95.4 ps
+============================== ====================== ======================
+
+The tap alignment did not settle: each of its eight passes moved 13 to 27
+taps, and the worst tap stayed 21.7 to 25.2 ps from its target. The
+spread of the top's own registers, and not the PMU's, sets the flat skew
+here. The stage read setup -118.4 ps and hold -65.7 ps (SS) before repair,
+and setup -4.3 ps, hold +10.0 ps (SS) and +9.1 ps (FF) after it, with
+8,799 hold buffers (5.67% of the cell area, against 4.50% on the trunk
+rework).

@@ -547,3 +547,13 @@ top's route stages now stop after 8 iterations and save (commit 90484e9);
 the reroute of the violations that remain comes after. Since the PMU's
 sixth routing changed its views, the top was built again from synthesis
 on them (below).
+
+On the PMU's trial views
+------------------------
+
+The run of commit 6200b35 (*Top clock tree*, section "With the mended AHB
+slave, on the PMU's trial views") routed globally with no overflow and
+18.90% of the routing resources used. The stage read setup -56.6 ps (TNS
+-1,328.7 ps) and hold -31.5 ps before its setup repair, and setup
+-34.1 ps (TNS -48.1 ps) and hold -34.7 ps after it. Hold is left to the
+repairs on the routed top.

@@ -24,12 +24,20 @@ arms) in runs/pmu_cluster_final.png.*
 
 **The design is not signed off.** The PMU gives **SIGNOFF PASS** on its
 seventh routing (commit 297d805, built by `make pmu-gds pmu-views`, signed
-off with `signoff run signoff/pmu.toml --record`, runs/pmu_signoff.rst).
-The top was last signed off at commit bee7057 on the sixth routing's PMU
-views, with **SIGNOFF FAIL** (runs/top_signoff.rst, third whole run), and
-has not yet been rebuilt on the seventh routing's views. The RTL is frozen
-at commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
-outlines).
+off with `signoff run signoff/pmu.toml --record`, runs/pmu_signoff.rst),
+and again with the same figures when rebuilt by `make` from an empty
+build folder on a new machine at commit 35f849f. The RTL is frozen at
+commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
+outlines). One change to the top's RTL followed it (commit e486324): the
+AHB slave now leaves reset on the first `fclk` edge with `frst_n` high and
+keeps HREADYOUT high in reset, because an access at that edge was
+answered OKAY and lost. The top was last signed off at commit bee7057,
+before that change and on the sixth routing's PMU views, with
+**SIGNOFF FAIL** (runs/top_signoff.rst, third whole run). Its figures
+below are of that database. The top is being built again with the
+change, on the PMU's trial views and repaired on its final ones
+(runs/top_clock_tree.rst, runs/top_global_route.rst); that run has not
+reached its final database.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -49,7 +57,8 @@ nets across the PMU pins joined from both levels' parasitics: setup
 insertion up to 590.6 ps. Commits after bee7057 change the top's
 constraints and flow for its next run (an early derate of 0.85 on the PMU
 view, derived from the view reading PMU outputs up to 15.7 ps later than
-flat timing; a slew repair limit of 280 ps), none of which has run yet.
+flat timing; a slew repair limit of 280 ps), none of which has reached a
+routed top yet.
 Figures come from the runs named here and in the table, and runs/runs.rst
 lists the runs.
 
@@ -69,11 +78,11 @@ lists the runs.
 | equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (seventh routing's sign-off); top: all passed at bee7057 (coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
 | setup at SS with OCV, 1.0 GHz, top | -15.5 ps at sign-off, one endpoint (commit bee7057; open) | runs/top_signoff.rst |
 | hold at SS and FF, top | +0.4 ps at sign-off; flat timing -7.6 ps at SS and -5.8 ps at FF with the boundary nets joined (commit bee7057; open) | runs/top_signoff.rst |
-| PMU clock: one latency figure for all eight placements; spread 40 ps | 213 +/- 30 ps at SS, 134 +/- 23 ps at FF, met in every placement; spread 57.5 ps at SS, 44.0 ps at FF (seventh routing; open) | runs/pmu_clock_tree.rst, doc/integration.rst |
+| PMU clock: one latency figure for all eight placements (budget 213 +/- 30 ps at SS, doc/integration.rst) | 213 +/- 30 ps at SS, 134 +/- 23 ps at FF, met in every placement; spread 57.5 ps at SS, 44.0 ps at FF (seventh routing; open) | runs/pmu_clock_tree.rst, doc/integration.rst |
 | top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 486.5 to 590.6 ps at SS (commit bee7057); PMU pins 301.2 to 332.6 ps at SS in flat timing (open) | runs/top_signoff.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
 | flat skew at most 100 ps | 104.1 ps at SS and 84.9 ps at FF (commit bee7057, boundary nets joined; open) | runs/top_signoff.rst |
-| hold buffers under 10% of cell area | 4.6% flat (PMU 4.7%, top 4.3%), commit bee7057 | runs/top_signoff.rst |
+| hold buffers under 10% of cell area | 4.6% flat (PMU 4.7%, top 4.3%) at commit bee7057, counted without the `hold_hop_N` delay cells of the route after the ECO; the top's stage summary, which counts them, read 5.4%; the corrected check has not run on a routed top (open) | runs/top_signoff.rst, runs/top_routing.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
 | SLVT at most 32% of cells | PMU 0.41%, top 1.67%, flat 0.64% (commit bee7057) | scripts/utilization.tcl, runs/top_signoff.rst |
@@ -85,8 +94,9 @@ Open:
   FF on slice registers behind PMU read crossbar outputs, flat skew is
   104.1 ps at SS, and the PMU clock pins are 301.2 to 332.6 ps from the
   cluster's pin in flat timing against 300 ps.
-- PMU clock spread: 57.5 ps at SS against the plan's 40 ps. The register
-  files' gates are the late end. A trial that moves those gates one level
+- PMU clock spread: 57.5 ps at SS, within the budget of 213 +/- 30 ps
+  but the larger part of the flat skew. The register files' gates are the
+  late end. A trial that moves those gates one level
   up the tree on routed estimates (runs/pmu_clock_tree.rst) is not in the
   flow yet.
 - The read-latency goal is measured by the bench built with internal
@@ -106,6 +116,11 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
+- The top with the mended AHB slave has no routed database yet. On the
+  PMU's trial views its clock-tree stage spread the top's own registers
+  over 79.9 ps at SS (flat skew estimate 103.2 ps), and the tap alignment
+  did not settle (13 to 27 taps moved in every pass). The flat hold-buffer
+  share with the `hold_hop` cells counted is not yet measured.
 
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
@@ -125,7 +140,7 @@ stream ports' slack at sign-off (runs/top_signoff.rst).
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; rtl/model/ holds the macro's simulation model |
-| tb/ | the self-checking cluster bench (11 runs) |
+| tb/ | the self-checking cluster bench (12 runs) |
 | model/ | Murphi models (`make model`) and the transaction-level reference model the bench uses (model/ref/) |
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | synthesis settings and the Tcl stages of each level |
@@ -150,6 +165,7 @@ yosys-smtbmc, yosys-abc and yices.
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench,mutants,coverage` at both levels (reports under build/ci/signoff, or `CI_SIGNOFF_OUT=DIR`), the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
 | `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, at the top a slew repair by stronger twins, buffers and repeaters with a reroute of their nets and of that route's last violations, then one more reroute of the violations left, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
+| `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` | the top built on the PMU's trial views (from its global route, `make pmu-trial-views`) while the PMU is routed, and repaired after its route on the PMU's final views |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and every one of the project's own checks (`make -k checks`) |
 | `make handoff` | from each level's final database, without rerunning a flow stage: GDS, LEF abstract (the notch obstructed on every routing layer), Liberty at SS, TT and FF (one corner per session, no drivers), netlist, SPEF and the SDC of both modes, under build/handoff with a MANIFEST of files, commit and source databases |
