@@ -352,3 +352,26 @@ on 9_clean.odb reads the same figures: setup -15.5 ps (the same path),
 hold +0.4 ps, the same two pins over the slew limit
 (build/pmu_cluster/final_timing.txt). runs/pmu_cluster_final.png is the
 layout of this final database.
+
+With the mended AHB slave, on the PMU's trial views
+---------------------------------------------------
+
+The detailed route of commit 6200b35 (8 threads, from the global route of
+*Top global route*, section "On the PMU's trial views") was stopped in its
+sixth iteration at the end of the working session, so nothing of it was
+saved. Its violations fell as in the earlier routings:
+
+=========== ==========
+iteration   violations
+=========== ==========
+0           51,747
+1           11,275
+2           8,534
+3           812
+4           236
+=========== ==========
+
+The stage started at 18:50 and reached iteration 0's end after about two
+hours (pin access and track assignment included), with a peak of 23.0 GB.
+The repairs on the routed top, which read the PMU's final views
+(PMU_REPAIR_VIEWS), have not run.
