@@ -2,6 +2,9 @@ CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CLUSTER_FLOW := $(CLUSTER_ROOT)/flow/pmu_cluster
 CLUSTER_BUILD := $(CLUSTER_ROOT)/build/pmu_cluster
 CLUSTER_THREADS ?= 8
+# The detailed routes (route, fix, eco_route, eco_fix, eco_clean) run at a
+# count of their own: they are CPU-bound and run alone on the machine.
+CLUSTER_ROUTE_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 
 # PMU VIEWS
@@ -37,6 +40,8 @@ CLUSTER_REPAIR_ENV = cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME
 	FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) \
 	PMU_LIB_SS=$(PMU_REPAIR_LIB_SS) PMU_LIB_FF=$(PMU_REPAIR_LIB_FF)
 CLUSTER_OPENROAD_REPAIR = $(CLUSTER_REPAIR_ENV) openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+CLUSTER_OPENROAD_ROUTE = $(subst FLOW_THREADS=$(CLUSTER_THREADS),FLOW_THREADS=$(CLUSTER_ROUTE_THREADS),$(subst -threads $(CLUSTER_THREADS),-threads $(CLUSTER_ROUTE_THREADS),$(CLUSTER_OPENROAD)))
+CLUSTER_REPAIR_ROUTE_ENV = $(subst FLOW_THREADS=$(CLUSTER_THREADS),FLOW_THREADS=$(CLUSTER_ROUTE_THREADS),$(CLUSTER_REPAIR_ENV))
 
 CLUSTER_SCRIPTS = $(CLUSTER_FLOW)/setup.tcl $(CLUSTER_FLOW)/checks.tcl \
 	$(CLUSTER_ROOT)/flow/common/kit.tcl $(CLUSTER_ROOT)/flow/common/report.tcl
@@ -149,7 +154,7 @@ $(CLUSTER_BUILD)/stamps/route: $(CLUSTER_BUILD)/7_grt.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/route.tcl)
 
 $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
-	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
+	$(CLUSTER_OPENROAD_ROUTE) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
 
 $(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/route_drc.rpt $(CLUSTER_BACK) \
@@ -158,9 +163,9 @@ $(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
 		$(CLUSTER_ROOT)/flow/common/reroute.tcl)
 
 $(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
-	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_THREADS) \
+	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_ROUTE_THREADS) \
 		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
-		flow/common/route_fix.sh $(CLUSTER_BUILD) $(CLUSTER_BUILD)/logs/8_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+		flow/common/route_fix.sh $(CLUSTER_BUILD) $(CLUSTER_BUILD)/logs/8_fix.log openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_fix.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_REPAIR_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \
@@ -177,8 +182,8 @@ $(CLUSTER_BUILD)/stamps/eco_route: $(CLUSTER_BUILD)/9_eco.odb cluster-force
 
 # Run again on DRT-1231 as the PMU's (route_attempts.sh).
 $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
-	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
-		$(CLUSTER_BUILD)/logs/9_eco_route.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+	$(CLUSTER_REPAIR_ROUTE_ENV) flow/common/route_attempts.sh flow/common/eco_route.tcl $(CLUSTER_BUILD)/eco_route_pins.txt \
+		$(CLUSTER_BUILD)/logs/9_eco_route.log openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 
 # The route after the ECO leaves a few violations and pins over the slew
 # limit: the drivers of those pins get stronger twins, and their nets and the
@@ -191,8 +196,8 @@ $(CLUSTER_BUILD)/stamps/eco_fix: $(CLUSTER_BUILD)/9_eco_route.odb cluster-force
 
 $(CLUSTER_BUILD)/9_fix.odb: $(CLUSTER_BUILD)/stamps/eco_fix
 	export ECO_FIX_PHASE=extract; $(CLUSTER_OPENROAD_REPAIR) -log $(CLUSTER_BUILD)/logs/9_fix_extract.log $(CLUSTER_ROOT)/flow/common/eco_fix.tcl
-	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \
-		$(CLUSTER_BUILD)/logs/9_fix.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+	$(CLUSTER_REPAIR_ROUTE_ENV) flow/common/route_attempts.sh flow/common/eco_fix.tcl $(CLUSTER_BUILD)/eco_fix_pins.txt \
+		$(CLUSTER_BUILD)/logs/9_fix.log openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 
 # Its last violations are routed again once more (flow/common/eco_clean.tcl).
 $(CLUSTER_BUILD)/stamps/eco_clean: $(CLUSTER_BUILD)/9_fix.odb cluster-force
@@ -201,8 +206,8 @@ $(CLUSTER_BUILD)/stamps/eco_clean: $(CLUSTER_BUILD)/9_fix.odb cluster-force
 		$(CLUSTER_ROOT)/flow/common/route_pins.tcl $(CLUSTER_ROOT)/flow/common/reroute.tcl)
 
 $(CLUSTER_BUILD)/9_clean.odb: $(CLUSTER_BUILD)/stamps/eco_clean
-	$(CLUSTER_REPAIR_ENV) flow/common/route_attempts.sh flow/common/eco_clean.tcl $(CLUSTER_BUILD)/eco_clean_pins.txt \
-		$(CLUSTER_BUILD)/logs/9_clean.log openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
+	$(CLUSTER_REPAIR_ROUTE_ENV) flow/common/route_attempts.sh flow/common/eco_clean.tcl $(CLUSTER_BUILD)/eco_clean_pins.txt \
+		$(CLUSTER_BUILD)/logs/9_clean.log openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 
 $(CLUSTER_BUILD)/stamps/final: $(CLUSTER_BUILD)/9_clean.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_REPAIR_BACK) $(CLUSTER_ROOT)/flow/common/final.tcl,FLOW_FINAL_INPUT=9_clean.odb)
