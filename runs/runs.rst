@@ -102,7 +102,8 @@ pmu, new machine       35f849f sign-off     +10.4      0            +3.1     0  
 cluster, AHB mend      6200b35 placement    -19.8      -50.5        -36.3    \-       \-     L 65.2%; PMU trial views
 cluster, AHB mend      6200b35 clock tree   -4.3       -5.9         +9.1     \-       \-     8,799 hold buffers, 5.67%
 cluster, AHB mend      6200b35 global route -34.1      -48.1        -34.7    0        \-     after setup repair; -56.6 before
-cluster, AHB mend      6200b35 routed       \-         \-           \-       0        236    iteration 4; stopped in the 6th, not saved
+cluster, AHB mend      6200b35 routed       \-         \-           \-       0        87     iteration 5; stopped in the 7th, not saved
+cluster, AHB mend      a46ac78 routed       \-         \-           \-       0        28     9 iterations, 3 h 20 min, 14 threads
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

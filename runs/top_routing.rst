@@ -356,22 +356,51 @@ layout of this final database.
 With the mended AHB slave, on the PMU's trial views
 ---------------------------------------------------
 
-The detailed route of commit 6200b35 (8 threads, from the global route of
-*Top global route*, section "On the PMU's trial views") was stopped in its
-sixth iteration at the end of the working session, so nothing of it was
-saved. Its violations fell as in the earlier routings:
+The first detailed route of commit 6200b35 (8 threads, from the global
+route of *Top global route*, section "On the PMU's trial views") was
+stopped in its seventh iteration at the end of a working session, so
+nothing of it was saved. It went 51,747, 11,275, 8,534, 812, 236 and 87
+violations in iterations 0 to 5 in about three hours, iterations 0 and 1
+taking 56 and 63 minutes with 7.1 cores busy on average.
 
-=========== ==========
-iteration   violations
-=========== ==========
-0           51,747
-1           11,275
-2           8,534
-3           812
-4           236
-=========== ==========
+The route ran again at commit a46ac78, which gives the detailed routes
+14 threads (``CLUSTER_ROUTE_THREADS``) and leaves the other stages at 8.
+It read the same 7_grt.odb and gave the same counts as the 8-thread run
+through iteration 5, then went on to iteration 8 (``make top-gds``, log
+build/pmu_cluster/logs/8_route.log):
 
-The stage started at 18:50 and reached iteration 0's end after about two
-hours (pin access and track assignment included), with a peak of 23.0 GB.
-The repairs on the routed top, which read the PMU's final views
-(PMU_REPAIR_VIEWS), have not run.
+========= =========== =========
+iteration violations  minutes
+========= =========== =========
+0         51,747      28.8
+1         11,275      33.9
+2         8,534       24.8
+3         812         14.6
+4         236         6.5
+5         87          2.8
+6         48          29.8
+7         28          23.4
+8         28          30.8
+========= =========== =========
+
+The stage took 3 h 20 min in all (pin access 3.0 min, peak 26.0 GB), no
+antenna violation. Iterations 0 to 5 ran nearly twice as fast as at 8
+threads, but each of the three stubborn-tiles iterations (6 to 8) spent
+most of its time with one worker busy and the machine's load at 1.0,
+where the top's earlier routings took about a minute for each. Of the 28
+violations left (build/pmu_cluster/route_drc.rpt), 14 lie in a cluster of
+about 1 by 1.5 um at x 144 um, y 146 um, where slice 0 and slice 1 meet
+(shorts on M2 to M4 among their nets and ``rd_chain*_data``, M6 spacing
+to VSS), 8 in the head near ``u_cfg_bus`` at x 105 to 106 um, y 151 to
+154 um (``bus_idle``, ``bus_valid``, M2 end-of-line and shorts, M6
+spacing to VDD), and 6 apart: a short on M6 at the edge of a ``u_pmu0``
+pin (reported against the PMU and against VDD), an M4 short to VSS and
+three M6 spacings to VSS, one of them on ``u_pmu6``'s clock net.
+
+The reroute of those 28 violations' nets (``route_fix``, 14 threads,
+log build/pmu_cluster/logs/8_fix.log) went 331, 97 and 94 violations in
+iterations 0 to 2 (18.1, 21.4 and 1.2 minutes; the first two cover the
+whole top). Its iteration 3, the first stubborn-tiles iteration of that
+stage, ran again with one worker busy, for more than 30 minutes; the
+stage had not ended when this record was written, and the repairs on the
+routed top have not run.

@@ -36,8 +36,11 @@ before that change and on the sixth routing's PMU views, with
 **SIGNOFF FAIL** (runs/top_signoff.rst, third whole run). Its figures
 below are of that database. The top is being built again with the
 change, on the PMU's trial views and repaired on its final ones
-(runs/top_clock_tree.rst, runs/top_global_route.rst); that run has not
-reached its final database.
+(runs/top_clock_tree.rst, runs/top_global_route.rst,
+runs/top_routing.rst). At commit a46ac78 its detailed route ended with
+28 violations after nine iterations (3 h 20 min at 14 threads), and the
+reroute of those violations was running; the repairs on the routed top,
+its final database, sign-off and the flat check have not run on it.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -120,7 +123,12 @@ Open:
   PMU's trial views its clock-tree stage spread the top's own registers
   over 79.9 ps at SS (flat skew estimate 103.2 ps), and the tap alignment
   did not settle (13 to 27 taps moved in every pass). The flat hold-buffer
-  share with the `hold_hop` cells counted is not yet measured.
+  share with the `hold_hop` cells counted is not yet measured. Its
+  detailed route spent 23 to 31 minutes on each of its three
+  stubborn-tiles iterations (6 to 8) with one worker busy, where earlier
+  routings of the top took about a minute each, and the reroute of its
+  28 violations did the same in its first such iteration (more than
+  30 minutes at one core); the cause has not been read.
 
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
