@@ -401,6 +401,6 @@ The reroute of those 28 violations' nets (``route_fix``, 14 threads,
 log build/pmu_cluster/logs/8_fix.log) went 331, 97 and 94 violations in
 iterations 0 to 2 (18.1, 21.4 and 1.2 minutes; the first two cover the
 whole top). Its iteration 3, the first stubborn-tiles iteration of that
-stage, ran again with one worker busy, for more than 30 minutes; the
+stage, ran again with one worker busy, for more than an hour; the
 stage had not ended when this record was written, and the repairs on the
 routed top have not run.

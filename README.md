@@ -127,8 +127,8 @@ Open:
   detailed route spent 23 to 31 minutes on each of its three
   stubborn-tiles iterations (6 to 8) with one worker busy, where earlier
   routings of the top took about a minute each, and the reroute of its
-  28 violations did the same in its first such iteration (more than
-  30 minutes at one core); the cause has not been read.
+  28 violations did the same in its first such iteration (more than an
+  hour at one core); the cause has not been read.
 
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
