@@ -59,7 +59,7 @@
       "+test=tokens",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric +power_up=fclk_idle",
       "+test=routes",
       "+test=small",
       "+test=status",

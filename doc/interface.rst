@@ -77,8 +77,10 @@ reset        minimum low time   effect
 - A reset of either domain also resets both halves of the AHB crossing. The
   domain that sees its reset asserts a crossing reset and holds it until the
   other half confirms that it is in reset too, so a pulse that the other
-  clock never samples still resets both halves. The request and acknowledge
-  toggles leave reset equal, so no access is seen on exit.
+  clock never samples still resets both halves. The confirmation must be
+  given on the other clock after the reset began, so while that clock is
+  stopped the crossing stays in reset and nothing crosses. The request and
+  acknowledge toggles leave reset equal, so no access is seen on exit.
 - ``vec_wrK_ready``, ``vec_rdK_valid``, ``tok_in_ready`` and
   ``tok_out_valid`` are low at the latest from the 7th rising edge of
   ``clk`` that samples ``rst_n`` low. ``tok_in_ready`` rises at the 7th edge
@@ -89,7 +91,9 @@ reset        minimum low time   effect
   effect ends with ERROR, and every access that reaches the core domain
   while it is in reset ends with ERROR. The reset is in effect from at most
   3 ``fclk`` cycles after ``rst_n`` falls until at most 12 ``fclk`` cycles
-  after it rises. No access is replayed after either reset.
+  after it rises. A pulse that comes while the crossing is still leaving an
+  earlier reset can keep it in effect for up to 4 more ``fclk`` cycles. No
+  access is replayed after either reset.
 - ``ahb_hreadyout`` is high, with OKAY, from the first ``fclk`` edge that
   samples ``frst_n`` low. The slave leaves reset at the first edge that
   samples ``frst_n`` high and takes an address phase there. An access

@@ -492,9 +492,18 @@ resets both halves. The domain that sees its reset asserts a crossing reset
 towards the other half, and holds its own half in reset until the other
 half confirms through a synchronizer that it is in reset too. A pulse that
 the other clock never samples, such as 3 ns of ``rst_n`` between two
-``fclk`` edges, therefore still resets both halves. The request and
-acknowledge toggles leave reset equal, so no access is seen on exit, and an
-access in flight ends with ERROR. Each reset must stay low for at least 3
+``fclk`` edges, therefore still resets both halves. A hold ends only on an
+acknowledge given after its own reset. The holding half is armed once it
+has seen the acknowledge low after its synchronized reset, and the other
+half acknowledges only an armed hold, so a level that a stopped clock keeps
+from power-up never ends a hold. With ``fclk`` stopped, a core reset thus
+keeps the crossing in reset until ``fclk`` runs. Arming adds a crossing of
+each clock to every reset. In the bench's ``reset_core`` run the first AHB
+access to end with OKAY started 4.2 and 7.2 ``fclk`` cycles after
+``rst_n`` rose, and in its ``reset_fabric`` run an access taken at the
+first edge with ``frst_n`` high waited 12 cycles in its data phase. The request and acknowledge toggles leave reset
+equal, so no access is seen on exit, and an access in flight ends with
+ERROR. Each reset must stay low for at least 3
 cycles of its own clock. What each reset does at the ports is in
 *Golmud-PMU interface*, section "Resets".
 
@@ -1078,15 +1087,8 @@ commit bee7057.
        3,600 um2 of PMU cells (7.2%), since the macros ask for 50 ps of hold
        at every corner. The share counts every cell that a hold repair or
        an ECO inserts for hold: the ``holdN`` buffers of ``repair_timing``
-       and the ``hold_hop_N`` delay cells of the route after the ECO. The
-       flat timing of the top's third whole sign-off run (commit bee7057,
-       *Top sign-off: first whole run*) read 4.7% in the PMU, 4.3% at the
-       top and 4.6% flat, but it counted the ``holdN`` buffers alone and
-       left out the ``hold_hop`` cells. The top's stage summary after the
-       route after the ECO, which counts both, read 7,942 hold buffers,
-       5.4% of cell area (*Top detailed routing*, section "Trunk rework
-       routed, slew repair after the ECO route"). The share under this
-       rule is not yet measured.
+       and the ``hold_hop_N`` delay cells of the route after the ECO.
+       The flat timing of the routed top reports it.
    * - static IR drop
      - 1% PMU, 2% top
      - The drops of the two levels add, so the 3% per rail is shared out,

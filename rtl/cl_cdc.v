@@ -35,12 +35,21 @@ module cl_cdc (
     // each side acknowledges a hold only once its toggles are clear, so no
     // edge from a reset ever looks like a request or an acknowledge. A reset
     // pulse that the other clock never samples still resets both halves.
+    //
+    // A hold ends only on an acknowledge that the other half gave after the
+    // hold's own reset. The holding side is armed once it has seen the
+    // acknowledge low after its reset, and the other half acknowledges only
+    // an armed hold, so the acknowledge has to fall and rise again on the
+    // other clock. A level that a stopped clock keeps from power-up, before
+    // its half was ever reset, therefore never ends a hold.
 
     reg  fabric_hold;
+    reg  fabric_armed;
     reg  fabric_hold_ack;
     reg  fabric_settle;
     reg  request_toggle;
     reg  core_hold;
+    reg  core_armed;
     reg  core_hold_ack;
     reg  request_seen;
     reg  busy;
@@ -49,6 +58,7 @@ module cl_cdc (
     // FABRIC SYNCHRONIZERS
     wire core_rst_fabric_n;
     wire core_hold_fabric;
+    wire core_armed_fabric;
     wire core_hold_ack_fabric;
     wire acknowledge_fabric;
 
@@ -62,6 +72,12 @@ module cl_cdc (
         .clk (fclk),
         .d   (core_hold),
         .q   (core_hold_fabric)
+    );
+
+    sync_2ff u_core_armed_sync (
+        .clk (fclk),
+        .d   (core_armed),
+        .q   (core_armed_fabric)
     );
 
     sync_2ff u_core_hold_ack_sync (
@@ -78,6 +94,7 @@ module cl_cdc (
 
     // CORE SYNCHRONIZERS
     wire fabric_hold_core;
+    wire fabric_armed_core;
     wire fabric_hold_ack_core;
     wire request_core;
 
@@ -85,6 +102,12 @@ module cl_cdc (
         .clk (clk),
         .d   (fabric_hold),
         .q   (fabric_hold_core)
+    );
+
+    sync_2ff u_fabric_armed_sync (
+        .clk (clk),
+        .d   (fabric_armed),
+        .q   (fabric_armed_core)
     );
 
     sync_2ff u_fabric_hold_ack_sync (
@@ -101,13 +124,15 @@ module cl_cdc (
 
     // FABRIC HANDSHAKE
     // The hold registers need no reset of their own, because every reset
-    // sets them through the request terms.
+    // sets them through the request terms. The armed registers are cleared
+    // while their own synchronized reset is low.
     wire fabric_clear = (fabric_hold & core_hold_ack_fabric) | core_hold_fabric;
     wire fabric_block = ~fabric_rst_n | fabric_hold | core_hold_ack_fabric | core_down;
 
     always @(posedge fclk) begin
-        fabric_hold <= ~fabric_rst_n | (fabric_hold & ~(core_hold_ack_fabric & ~request_toggle));
-        fabric_hold_ack <= core_hold_fabric & ~request_toggle;
+        fabric_hold <= ~fabric_rst_n | (fabric_hold & ~(core_hold_ack_fabric & fabric_armed & ~request_toggle));
+        fabric_armed <= fabric_hold & fabric_rst_n & (fabric_armed | ~core_hold_ack_fabric);
+        fabric_hold_ack <= core_hold_fabric & core_armed_fabric & ~request_toggle;
     end
 
     // The core may release its hold a cycle after clearing its acknowledge,
@@ -130,8 +155,9 @@ module cl_cdc (
     wire core_block = core_in_reset | core_hold | fabric_hold_ack_core | fabric_hold_core | core_hold_ack;
 
     always @(posedge clk) begin
-        core_hold <= core_in_reset | (core_hold & ~(fabric_hold_ack_core & core_cleared));
-        core_hold_ack <= fabric_hold_core & core_cleared;
+        core_hold <= core_in_reset | (core_hold & ~(fabric_hold_ack_core & core_armed & core_cleared));
+        core_armed <= core_hold & core_sync_rst_n & (core_armed | ~fabric_hold_ack_core);
+        core_hold_ack <= fabric_hold_core & fabric_armed_core & core_cleared;
     end
 
     // FABRIC HALF

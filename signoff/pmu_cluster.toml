@@ -108,12 +108,12 @@ reason = "tok_in_data[7:4] is ignored: a token is {kind, pmu[2:0]} in bits 3:0 (
 # CROSSINGS
 # The AHB crossing (cl_cdc) joins the slave on fclk to the configuration bus
 # on clk with a request toggle and an acknowledge toggle, and each half's
-# hold request and its acknowledge for the resets (Golmud-PMU
+# hold request, armed flag and acknowledge for the resets (Golmud-PMU
 # specification, Resets).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_hold", "u_cdc.core_hold_ack",
-    "u_cdc.fabric_hold", "u_cdc.fabric_hold_ack"]
+from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_hold", "u_cdc.core_armed",
+    "u_cdc.core_hold_ack", "u_cdc.fabric_hold", "u_cdc.fabric_armed", "u_cdc.fabric_hold_ack"]
 reason = "the request and acknowledge toggles and the hold handshake of the resets, each into a sync_2ff"
 
 [[crossing]]

@@ -59,12 +59,17 @@ for argument in "$@"; do
     *) tests="$tests $argument" ;;
   esac
 done
-[ -n "$tests" ] || tests="workload conflicts tokens ahb routes small reset_core reset_fabric status random@1 random@2 random@3"
+[ -n "$tests" ] || tests="workload conflicts tokens ahb routes small reset_core reset_fabric status random@1 random@2 random@3 powerup_fclk_idle"
 status=0
 for test in $tests; do
   case $test in
     *@*) args="+test=${test%@*} +seed=${test#*@}" ;;
     *) args="+test=$test" ;;
+  esac
+  # the power-up run starts every register at a random value, drawn from its seed (1 unless named)
+  case $test in
+    powerup_fclk_idle@*) args="$args +verilator+rand+reset+2 +verilator+seed+${test#*@}" ;;
+    powerup_fclk_idle) args="$args +verilator+rand+reset+2 +verilator+seed+1" ;;
   esac
   log=$build/$(echo "$test" | tr '@' '_').log
   start=$(date +%s.%N)

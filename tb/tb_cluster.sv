@@ -26,8 +26,25 @@ module tb_cluster;
   // fclk drifts slowly against clk, so the crossings see every phase
   real fclk_rise_time = -1.0;
 
+  // +power_up=fclk_idle puts the power-up run ahead of any other test.
+  function automatic bit power_up_run();
+    string name;
+    if ($value$plusargs("power_up=%s", name) && name == "fclk_idle") return 1;
+    return $value$plusargs("test=%s", name) && name == "powerup_fclk_idle";
+  endfunction
+
+  // The power-up run holds fclk low from time 0, with frst_n high, until fclk_run is set.
+  bit fclk_held = 0;
+  bit fclk_run = 0;
+
   initial begin
-    #(FCLK_PHASE_NS);
+    if (power_up_run()) begin
+      fclk_held = 1;
+      frst_n = 1;
+      wait (fclk_run);
+      fclk_held = 0;
+    end
+    else #(FCLK_PHASE_NS);
     forever begin
       fclk_rise_time = $realtime;
       fclk = 1;
@@ -57,13 +74,22 @@ module tb_cluster;
 
   // frst_n is driven like AHB-Lite's HRESETn. It changes just after an fclk rising edge (the edge
   // of the request, or else the next one) and is sampled low by exactly fabric_reset_cycles edges.
+  // While fclk is held, frst_n falls at once and fclk starts fclk_start_ns later.
   localparam real FRST_DELAY_NS = 0.5;
+  real fclk_start_ns = 1.0;
 
   initial forever begin
     wait (fabric_reset_go);
-    if ($realtime != fclk_rise_time) @(posedge fclk);
-    #(FRST_DELAY_NS);
-    frst_n = 0;
+    if (fclk_held) begin
+      frst_n = 0;
+      #(fclk_start_ns);
+      fclk_run = 1;
+    end
+    else begin
+      if ($realtime != fclk_rise_time) @(posedge fclk);
+      #(FRST_DELAY_NS);
+      frst_n = 0;
+    end
     repeat (fabric_reset_cycles) @(posedge fclk);
     #(FRST_DELAY_NS);
     frst_n = 1;
@@ -300,6 +326,40 @@ module tb_cluster;
     for (int p = 0; p < 8; p++)
       if (probe_stage_valid[p] === 1'b1 && (probe_start[p] !== 1'b0 || probe_clear[p] !== 1'b0))
         fail($sformatf("PMU %0d read generator got start %b clear %b with a vector in its stage", p, probe_start[p], probe_clear[p]));
+  end
+
+  // Every access that enters the core domain, with the fields of the first since the count was cleared
+  int        crossings = 0;
+  bit        crossing_write = 0;
+  bit [11:0] crossing_addr = 0;
+  bit [31:0] crossing_wdata = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_cdc.bus_valid === 1'b1) begin
+      if (crossings == 0) begin
+        crossing_write = dut.u_cdc.bus_write;
+        crossing_addr = {dut.u_cdc.bus_addr, 2'b00};
+        crossing_wdata = dut.u_cdc.bus_wdata;
+      end
+      crossings++;
+    end
+  end
+
+  // The power-up run starts the fabric half of the crossing with a request toggle high, no hold, a
+  // hold acknowledge high, the link not ready (so no launch), the core hold seen low and frst_n seen
+  // high, a state that random start values can give. These are one-time deposits, so the first fclk
+  // edges replace them.
+  initial begin
+    if (power_up_run()) begin
+      dut.u_cdc.request_toggle = 1'b1;
+      dut.u_cdc.fabric_hold = 1'b0;
+      dut.u_cdc.fabric_hold_ack = 1'b1;
+      dut.u_cdc.fabric_settle = 1'b1;
+      dut.u_cdc.u_core_hold_sync.meta = 1'b0;
+      dut.u_cdc.u_core_hold_sync.stable = 1'b0;
+      dut.u_fabric_reset_sync.meta = 1'b1;
+      dut.u_fabric_reset_sync.stable = 1'b1;
+    end
   end
 
   // +force_start_in_stage=P forces one start into PMU P's read generator while a vector is in its
@@ -1000,7 +1060,7 @@ module tb_cluster;
 
     task automatic bench_start();
       traffic_on = 1;
-      rst_fall_cycle = 0;
+      rst_fall_cycle = cycle;
       fabric_reset_cycles = 8;
       fabric_reset_go = 1;
       core_reset_ns = 30.0 * period_ns + 7.4;
@@ -2743,6 +2803,67 @@ module tb_cluster;
       finish_pair(16);
     endtask
 
+    // POWER-UP WITH FCLK STOPPED
+    // rst_n is pulsed while fclk is stopped, so the fabric half of the crossing keeps its power-up
+    // state until frst_n falls and fclk starts. The master stays idle until every register is read.
+    task automatic test_powerup_fclk_idle();
+      int top_registers [8] = '{REG_ID, REG_WR_ROUTE0, REG_WR_ROUTE1, REG_RD_ROUTE0, REG_RD_ROUTE1, REG_HALT,
+                                REG_SNAPSHOT, REG_ERRORS};
+      real low_ns = (28.0 + 0.001 * rand_below(20001)) * period_ns;
+      real fall_ns = 1400.0 + 0.001 * rand_below(4001);
+      int fabric_cycles = 3 + rand_below(4);
+      bit [31:0] expected;
+      bit [31:0] mask;
+
+      // core reset with fclk stopped
+      traffic_on = 1;
+      rst_fall_cycle = 0;
+      core_reset_ns = low_ns;
+      core_reset_go = 1;
+      wait_cycles(RESET_ENTRY_CYCLES);
+`ifdef INTERNAL_PROBES
+      crossings = 0;
+`endif
+      wait (!core_reset_go);
+      rst_rise_cycle = cycle;
+
+      // frst_n falls, then fclk starts
+      #(fall_ns - $realtime);
+      fclk_start_ns = 0.1 + 0.001 * rand_below(2901);
+      $display("power-up: rst_n low %0.3f ns, frst_n falls at %0.3f ns, fclk starts %0.3f ns later, frst_n low %0d fclk cycles",
+               low_ns, fall_ns, fclk_start_ns, fabric_cycles);
+      checked_fabric_reset(fabric_cycles, 0, "first fabric reset");
+      wait_fclk(16);
+`ifdef INTERNAL_PROBES
+      if (crossings != 0) begin
+        string kind = crossing_write ? "write" : "read";
+        fail($sformatf("%0d access(es) crossed into the core domain with the master idle, the first a %s of %s with data %h",
+                       crossings, kind, register_name(crossing_addr), crossing_wdata));
+      end
+`endif
+
+      // every register at its reset value
+      ahb_clear();
+      foreach (top_registers[i]) ahb_add(0, top_registers[i]);
+      for (int p = 0; p < 8; p++) begin
+        for (int offset = PMU_CTRL; offset <= 'h24; offset += 4) ahb_add(0, pmu_address(p, offset));
+        for (int offset = PMU_STATE; offset <= PMU_CHECK; offset += 4) ahb_add(0, pmu_address(p, offset));
+        for (int offset = PMU_SHADOW; offset <= 'hAC; offset += 4) ahb_add(0, pmu_address(p, offset));
+      end
+      ahb_execute();
+      for (int b = 0; b < beat_addr.size(); b++) begin
+        void'(cl.access(0, beat_addr[b], 3'b010, 0, expected, mask));
+        if (result_resp[b] != RESP_OKAY || result_rdata[b] != expected)
+          fail($sformatf("AHB read of %s after power-up: response %0d, data %h, expected OKAY with %h",
+                         register_name(beat_addr[b]), result_resp[b], result_rdata[b], expected));
+      end
+`ifdef INTERNAL_PROBES
+      if (crossings != beat_addr.size())
+        fail($sformatf("%0d accesses crossed into the core domain for %0d register reads", crossings, beat_addr.size()));
+`endif
+      $display("power-up: %0d registers read at their reset values", beat_addr.size());
+    endtask
+
     // STATUS UNDER TRAFFIC AND DURING A HALT
     // A live read under traffic must lie between the model's counts before and after the access,
     // widened by the vectors in flight: 13 on the write side (the specification's in-flight table)
@@ -2908,7 +3029,8 @@ module tb_cluster;
     endtask
 
     task automatic run();
-      bench_start();
+      if (power_up_run()) test_powerup_fclk_idle();
+      if (test_name != "powerup_fclk_idle") bench_start();
       case (test_name)
         "workload": test_workload();
         "conflicts": test_conflicts();
@@ -2920,6 +3042,7 @@ module tb_cluster;
         "reset_core": test_reset_core();
         "reset_fabric": test_reset_fabric();
         "status": test_status();
+        "powerup_fclk_idle": ;
         default: fail("unknown test");
       endcase
       ahb_check(REG_ERRORS);
