@@ -150,22 +150,22 @@ $(CLUSTER_BUILD)/stamps/grt: $(CLUSTER_BUILD)/6_cts.odb cluster-force
 $(CLUSTER_BUILD)/7_grt.odb: $(CLUSTER_BUILD)/stamps/grt
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/logs/7_grt.log $(CLUSTER_ROOT)/flow/common/grt.tcl
 
+# The first route stops early (FLOW_FIRST_ROUTE, flow/pmu_cluster/level.tcl).
 $(CLUSTER_BUILD)/stamps/route: $(CLUSTER_BUILD)/7_grt.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/route.tcl)
+	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BACK) $(CLUSTER_ROOT)/flow/common/route.tcl,FLOW_FIRST_ROUTE=1)
 
 $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/stamps/route
-	$(CLUSTER_OPENROAD_ROUTE) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
+	export FLOW_FIRST_ROUTE=1; $(CLUSTER_OPENROAD_ROUTE) -log $(CLUSTER_BUILD)/logs/8_route.log $(CLUSTER_ROOT)/flow/common/route.tcl
 
+# The route after the ECO routes every net of the top again, so the top does
+# not reroute the first route's violations and the ECO reads that route as
+# it is. On the route of commit a46ac78 the reroute of 31 nets ran more than
+# 1 h 40 min and went 331, 97 and 94 violations in its first three iterations.
 $(CLUSTER_BUILD)/stamps/fix: $(CLUSTER_BUILD)/8_route.odb cluster-force
-	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/route_drc.rpt $(CLUSTER_BACK) \
-		$(CLUSTER_ROOT)/flow/common/route_fix.tcl $(CLUSTER_ROOT)/flow/common/route_fix.sh \
-		$(CLUSTER_ROOT)/flow/common/route_attempts.sh $(CLUSTER_ROOT)/flow/common/route_pins.tcl \
-		$(CLUSTER_ROOT)/flow/common/reroute.tcl)
+	$(call cluster_stamp,$(filter-out cluster-force,$^),first route kept)
 
 $(CLUSTER_BUILD)/8_fix.odb: $(CLUSTER_BUILD)/stamps/fix
-	cd $(CLUSTER_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=pmu_cluster FLOW_THREADS=$(CLUSTER_ROUTE_THREADS) \
-		CLUSTER_BUILD=$(CLUSTER_BUILD) PMU_LEF=$(PMU_LEF) PMU_LIB_SS=$(PMU_LIB_SS) PMU_LIB_FF=$(PMU_LIB_FF) \
-		flow/common/route_fix.sh $(CLUSTER_BUILD) $(CLUSTER_BUILD)/logs/8_fix.log openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
+	cp $(CLUSTER_BUILD)/8_route.odb $@
 
 $(CLUSTER_BUILD)/stamps/eco: $(CLUSTER_BUILD)/8_fix.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_REPAIR_BACK) $(CLUSTER_ROOT)/flow/common/extract.tcl \

@@ -20,6 +20,14 @@ set max_slew 150
 # in the 9th the router grew from 18 to 45 GB within 5 minutes, and with
 # another route beside it the machine ran out of memory and stopped it.
 set route_iterations 8
+# The route after the ECO destroys every wire of the top and routes each net
+# again from its guides (eco_route_all), so the first detailed route serves
+# only the extraction on which the ECO plans, and it stops after iteration 5.
+# On the route of commit a46ac78, iterations 6 to 8 took 84 of its 200
+# minutes, each with one worker busy, and went from 87 to 28 violations.
+if {[info exists ::env(FLOW_FIRST_ROUTE)]} {
+    set route_iterations 5
+}
 # The reroutes of the last violations (route_fix.tcl, eco_fix.tcl) end
 # after the iteration numbered fix_iterations, so they run six, the last
 # being the first stubborn-tiles iteration. On the 60 violations of an
