@@ -104,6 +104,9 @@ cluster, AHB mend      6200b35 clock tree   -4.3       -5.9         +9.1     \- 
 cluster, AHB mend      6200b35 global route -34.1      -48.1        -34.7    0        \-     after setup repair; -56.6 before
 cluster, AHB mend      6200b35 routed       \-         \-           \-       0        87     iteration 5; stopped in the 7th, not saved
 cluster, AHB mend      a46ac78 routed       \-         \-           \-       0        28     9 iterations, 3 h 20 min, 14 threads
+cluster, both changes  85f9e1d placement    -21.5      -43.1        -36.8    \-       \-     L outline; PMU trial views
+cluster, both changes  85f9e1d clock tree   -12.3      -14.9        +9.2     \-       \-     7,534 hold buffers, 4.91%
+cluster, both changes  85f9e1d global route -64.1      -177.6       -32.0    0        \-     after setup repair; -69.0 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -318,3 +318,27 @@ here. The stage read setup -118.4 ps and hold -65.7 ps (SS) before repair,
 and setup -4.3 ps, hold +10.0 ps (SS) and +9.1 ps (FF) after it, with
 8,799 hold buffers (5.67% of the cell area, against 4.50% on the trunk
 rework).
+
+Both RTL changes, on the PMU's trial views
+------------------------------------------
+
+The AHB crossing's reset handshake changed (commit 6850c27), so the top
+was built again from synthesis on the same trial views
+(``make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`` at
+commit 85f9e1d, 8 threads). Clock figures of the stage, before repair:
+
+============================== ====================== ======================
+SS                             this run               commit 6200b35
+============================== ====================== ======================
+clk pin to PMU clock pins      295.0 to 298.4 ps      293.9 to 297.3 ps
+top registers                  493.0 to 558.4 ps      491.1 to 570.9 ps
+top registers' spread          65.4 ps                79.9 ps
+flat skew (estimate)           89.6 ps                103.2 ps
+============================== ====================== ======================
+
+The tap alignment again did not settle, but it moved fewer taps: 48 in
+its first pass and then 19, 24, 14, 4, 6, 4 and 6, with the worst tap
+21.7 to 26.1 ps from its target. The stage read setup -75.4 ps and hold
+-52.5 ps before repair, and setup -12.3 ps, hold +10.1 ps (SS) and
++9.2 ps (FF) after it, with 7,534 hold buffers (4.91% of the cell area).
+

@@ -557,3 +557,17 @@ slave, on the PMU's trial views") routed globally with no overflow and
 -1,328.7 ps) and hold -31.5 ps before its setup repair, and setup
 -34.1 ps (TNS -48.1 ps) and hold -34.7 ps after it. Hold is left to the
 repairs on the routed top.
+
+Both RTL changes
+----------------
+
+The run of commit 85f9e1d (*Top clock tree*, section "Both RTL changes,
+on the PMU's trial views") routed globally with no overflow and 18.83% of
+the routing resources used. The stage read setup -69.0 ps (TNS
+-1,594.6 ps) and hold -19.7 ps before its setup repair, and setup
+-64.1 ps (TNS -177.6 ps) and hold -32.0 ps after it. The worst endpoint
+is ``scan_out[35]`` (-64.1 ps against its output budget); the next are
+the switch's read counters (``u_switch/g_read[0].pending[3]``,
+-19.2 ps) and read data and configuration response registers up to
+-14.4 ps. Both are left to the repairs on the routed top.
+

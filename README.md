@@ -28,19 +28,16 @@ off with `signoff run signoff/pmu.toml --record`, runs/pmu_signoff.rst),
 and again with the same figures when rebuilt by `make` from an empty
 build folder on a new machine at commit 35f849f. The RTL is frozen at
 commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
-outlines). One change to the top's RTL followed it (commit e486324): the
-AHB slave now leaves reset on the first `fclk` edge with `frst_n` high and
-keeps HREADYOUT high in reset, because an access at that edge was
-answered OKAY and lost. The top was last signed off at commit bee7057,
-before that change and on the sixth routing's PMU views, with
-**SIGNOFF FAIL** (runs/top_signoff.rst, third whole run). Its figures
-below are of that database. The top is being built again with the
-change, on the PMU's trial views and repaired on its final ones
-(runs/top_clock_tree.rst, runs/top_global_route.rst,
-runs/top_routing.rst). At commit a46ac78 its detailed route ended with
-28 violations after nine iterations (3 h 20 min at 14 threads), and the
-reroute of those violations was running; the repairs on the routed top,
-its final database, sign-off and the flat check have not run on it.
+outlines). Two changes to the top's RTL followed it: the AHB slave's
+reset (commit e486324) and the AHB crossing's reset handshake (commit
+6850c27). The top was last signed off at commit bee7057, before both and
+on the sixth routing's PMU views, with **SIGNOFF FAIL**
+(runs/top_signoff.rst, third whole run), and its figures below are of
+that database. The top is being laid out again with both changes by
+`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` from
+synthesis (runs/top_routing.rst); its repairs on the routed top, final
+database, sign-off and flat check have not run. At commit 6850c27 the
+top's lock, design, bench, coverage and mutants checks pass on the RTL.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -85,7 +82,7 @@ lists the runs.
 | top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 486.5 to 590.6 ps at SS (commit bee7057); PMU pins 301.2 to 332.6 ps at SS in flat timing (open) | runs/top_signoff.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
 | flat skew at most 100 ps | 104.1 ps at SS and 84.9 ps at FF (commit bee7057, boundary nets joined; open) | runs/top_signoff.rst |
-| hold buffers under 10% of cell area | 4.6% flat (PMU 4.7%, top 4.3%) at commit bee7057, counted without the `hold_hop_N` delay cells of the route after the ECO; the top's stage summary, which counts them, read 5.4%; the corrected check has not run on a routed top (open) | runs/top_signoff.rst, runs/top_routing.rst |
+| hold buffers under 10% of cell area | not yet measured on a routed top with the specification's rule, which counts the `holdN` buffers and the `hold_hop_N` delay cells (open) | runs/top_signoff.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 15 x 939 (clk) and 1 x 95 (fclk) at the top | scripts/check_floorplan.tcl, scan simulation on placed netlists |
 | SLVT at most 32% of cells | PMU 0.41%, top 1.67%, flat 0.64% (commit bee7057) | scripts/utilization.tcl, runs/top_signoff.rst |
@@ -119,16 +116,24 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top with the mended AHB slave has no routed database yet. On the
-  PMU's trial views its clock-tree stage spread the top's own registers
-  over 79.9 ps at SS (flat skew estimate 103.2 ps), and the tap alignment
-  did not settle (13 to 27 taps moved in every pass). The flat hold-buffer
-  share with the `hold_hop` cells counted is not yet measured. Its
-  detailed route spent 23 to 31 minutes on each of its three
-  stubborn-tiles iterations (6 to 8) with one worker busy, where earlier
-  routings of the top took about a minute each, and the reroute of its
-  28 violations did the same in its first such iteration (more than an
-  hour at one core); the cause has not been read.
+- The top with both RTL changes has no routed database yet. On its last
+  clock-tree stage (commit 6200b35, trial views) the top's own registers
+  spread over 79.9 ps at SS (flat skew estimate 103.2 ps), and the tap
+  alignment did not settle (13 to 27 taps moved in every pass). Its
+  detailed routes spent 23 to 31 minutes on each stubborn-tiles
+  iteration with one worker busy; the cause has not been read, and the
+  top's first route now stops before those iterations.
+- A core reset that comes while the crossing is still leaving an earlier
+  reset can stay in effect up to 4 `fclk` cycles longer than the
+  interface's 12 cycles. The figure is derived from the handshake; no
+  bench run covers that case.
+- The bench's power-up run detects a stray access inside the design only
+  when built with internal probes; sign-off's bench sees one only through
+  the register read-back. From random start values the switch's
+  read-FIFO assertion (rtl/cl_switch.v) can take a random low on the
+  reset pipeline for its first reset and abort the run before the reset
+  acts: 19 of 100 seeds of that run did so, on the RTL before and after
+  the crossing change.
 
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
@@ -148,7 +153,7 @@ stream ports' slack at sign-off (runs/top_signoff.rst).
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; rtl/model/ holds the macro's simulation model |
-| tb/ | the self-checking cluster bench (12 runs) |
+| tb/ | the self-checking cluster bench (13 runs in tb/run.sh, 12 in sign-off, where the fabric-reset run starts with the power-up run) |
 | model/ | Murphi models (`make model`) and the transaction-level reference model the bench uses (model/ref/) |
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | synthesis settings and the Tcl stages of each level |
@@ -171,7 +176,7 @@ yosys-smtbmc, yosys-abc and yices.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench,mutants,coverage` at both levels (reports under build/ci/signoff, or `CI_SIGNOFF_OUT=DIR`), the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
-| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations, repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells, at the top a slew repair by stronger twins, buffers and repeaters with a reroute of their nets and of that route's last violations, then one more reroute of the violations left, extraction) |
+| `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations in the PMU (the top's first route stops after iteration 5 and goes to the repair as it is), repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells (every net of the top), at the top a slew repair by stronger twins, buffers and repeaters with a reroute of their nets and of that route's last violations, then one more reroute of the violations left, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` | the top built on the PMU's trial views (from its global route, `make pmu-trial-views`) while the PMU is routed, and repaired after its route on the PMU's final views |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
