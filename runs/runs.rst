@@ -107,6 +107,8 @@ cluster, AHB mend      a46ac78 routed       \-         \-           \-       0  
 cluster, both changes  85f9e1d placement    -21.5      -43.1        -36.8    \-       \-     L outline; PMU trial views
 cluster, both changes  85f9e1d clock tree   -12.3      -14.9        +9.2     \-       \-     7,534 hold buffers, 4.91%
 cluster, both changes  85f9e1d global route -64.1      -177.6       -32.0    0        \-     after setup repair; -69.0 before
+cluster, both changes  85f9e1d routed       \-         \-           \-       0        47     6 iterations, 1 h 59 min, 14 threads
+cluster, both changes  85f9e1d ECO          +4.6       0.0          -48.1    0        47     Vt swaps; -129.3 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

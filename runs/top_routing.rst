@@ -404,3 +404,44 @@ whole top). Its iteration 3, the first stubborn-tiles iteration of that
 stage, ran again with one worker busy, for more than an hour; the
 stage had not ended when this record was written, and the repairs on the
 routed top have not run.
+
+Both RTL changes, first route stopped after iteration 5
+-------------------------------------------------------
+
+At the top the route after the ECO destroys every wire and routes each
+net again, so the first detailed route serves only the extraction on
+which the ECO plans. From commit 85f9e1d it stops after iteration 5 and
+its violations go to the ECO unrouted (``FLOW_FIRST_ROUTE``,
+flow/pmu_cluster/level.tcl); iterations 6 to 8 and the reroute above had
+taken 84 minutes and more than 1 h 40 min. The route of the top with both
+RTL changes (global route of *Top global route*, section "Both RTL
+changes", 14 threads):
+
+========= =========== =========
+iteration violations  minutes
+========= =========== =========
+0         50,094      44.6
+1         10,849      37.4
+2         8,366       18.6
+3         675         11.3
+4         178         4.8
+5         47          2.4
+========= =========== =========
+
+The stage took 1 h 59 min (peak 24.5 GB). The crossing's model checker
+ran beside it on about 8 cores for its first 70 minutes and on 2 after,
+which is the likely reason that iterations 0 and 1 ran slower than at
+commit a46ac78. No antenna violation. The 47 left
+(18 shorts, 15 metal spacing, 13 end-of-line and cut spacing, 1 cut
+short; 16 against VSS) are not routed again before the ECO.
+
+The ECO stage read setup -129.3 ps (TNS -3,760.0 ps) and hold -48.1 ps on
+the extracted route, and reached setup +4.6 ps with 388 cells to SLVT in
+two rounds, 584 slew drivers to SLVT and 1,741 cells to RVT for hold
+(971 cells left on SLVT; 5 minutes). Hold stayed at -48.1 ps in func and
+-22.8 ps in shift. The route after the ECO then planned 242 repeaters,
+delay cells on 1,029 functional endpoints (none given fewer than their
+miss needs) and 3 scan inputs, legalized them (largest move 34.3 um),
+destroyed the wires of all 66,306 routed nets and routed every net again
+at 14 threads; that route was running when this record was written.
+
