@@ -35,9 +35,12 @@ on the sixth routing's PMU views, with **SIGNOFF FAIL**
 (runs/top_signoff.rst, third whole run), and its figures below are of
 that database. The top is being laid out again with both changes by
 `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` from
-synthesis (runs/top_routing.rst); its repairs on the routed top, final
-database, sign-off and flat check have not run. At commit 6850c27 the
-top's lock, design, bench, coverage and mutants checks pass on the RTL.
+synthesis. At commit 75527e4 its first route had 47 violations and the
+ECO had brought setup to +4.6 ps by Vt swaps (runs/top_routing.rst), and
+the route after the ECO was running; that route's reroutes, the final
+database, sign-off and the flat check have not run on it. At commit
+6850c27 the top's lock, design, bench, coverage and mutants checks pass on
+the RTL.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
