@@ -428,7 +428,7 @@ iteration violations  minutes
 5         47          2.4
 ========= =========== =========
 
-The stage took 1 h 59 min (peak 24.5 GB). The crossing's model checker
+The stage took 1 h 59 min (peak 24.5 GB). A model-checking job
 ran beside it on about 8 cores for its first 70 minutes and on 2 after,
 which is the likely reason that iterations 0 and 1 ran slower than at
 commit a46ac78. No antenna violation. The 47 left
