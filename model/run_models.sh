@@ -10,9 +10,10 @@ command -v rumur >/dev/null || { echo "model: rumur not found (apt-get install r
 command -v cc >/dev/null || { echo "model: no C compiler"; exit 1; }
 
 # RUN ONE MODEL
-# Usage: check NAME SOURCE [CONSTANT=VALUE ...]. Each override replaces one
-# line of the const block, and a missing constant stops the run.
-check() {
+# Usage: run NAME SOURCE [CONSTANT=VALUE ...]. Each override replaces one
+# line of the const block, and a missing constant stops the run. The
+# verifier's exit status is left in status and its state count in states.
+run() {
   local name=$1 source=$2
   shift 2
   local model=$build_dir/$name.m
@@ -29,20 +30,41 @@ check() {
     --output "$build_dir/$name.c" "$model"
   cc -std=c11 -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread
 
-  local status=0
+  status=0
   timeout 300 "$build_dir/$name" > "$build_dir/$name.log" 2>&1 || status=$?
-  local states
   states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$build_dir/$name.log" | tail -1)
   if [ $status -eq 124 ]; then
     echo "$name: FAIL, still running after 300 s"
     exit 1
   fi
+}
+
+# Usage: check NAME SOURCE [CONSTANT=VALUE ...]. Passes when no error is found.
+check() {
+  run "$@"
+  local name=$1
   if [ $status -ne 0 ] || ! grep -q "No error found" "$build_dir/$name.log" || [ -z "$states" ]; then
     echo "$name: FAIL (${states:-no} states), see $build_dir/$name.log"
     grep -E "failed|violated|error" "$build_dir/$name.log" | head -5
     exit 1
   fi
   echo "$name: PASS, $states states"
+}
+
+# Usage: check_fails NAME SOURCE MESSAGE [CONSTANT=VALUE ...]. Passes only
+# when the verifier stops on the named assertion or invariant, so a model
+# that breaks in another way still fails.
+check_fails() {
+  local name=$1 source=$2 message=$3
+  shift 3
+  run "$name" "$source" "$@"
+  if [ $status -eq 0 ] || [ -z "$states" ] \
+      || ! grep -F "failed" "$build_dir/$name.log" | grep -qF "$message"; then
+    echo "$name: FAIL, expected \"$message\" (${states:-no} states), see $build_dir/$name.log"
+    grep -E "failed|violated|error" "$build_dir/$name.log" | head -5
+    exit 1
+  fi
+  echo "$name: PASS, fails as expected after $states states"
 }
 
 # BUFFER AND TOKEN PROTOCOL
@@ -68,5 +90,23 @@ check read_pipe_near_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 MERGE_ST
 
 # Credit count and FIFO depth of the RTL
 check read_pipe_full_depth read_pipe.m DEPTH=12 VECTORS=13 ROUTE_CLOSES=1
+
+# AHB CROSSING
+# From an idle crossing, with the slave's responses left out. A 3-cycle rst_n
+# pulse leaves core_in_reset low for up to 2 cycles between the synchronizer
+# and the end of the reset pipeline. Without the armed registers the core
+# hold ends there on the acknowledge of the same reset.
+check crossing_core_reset crossing.m START=1 RST_PULSES=1 FRST_PULSES=0 RESPONSES=0 ROUNDS=20
+check_fails crossing_old_core_reset crossing.m "start without a launched access" \
+  ARMED=0 START=1 RST_PULSES=1 FRST_PULSES=0 RESPONSES=0
+
+# One pulse of each reset at any time. The holds end within 20 rounds of
+# both clocks after both resets are high.
+check crossing_both_resets crossing.m START=1 RST_PULSES=1 FRST_PULSES=1 RESPONSES=0 ROUNDS=20
+
+# The slave's responses, then two pulses of one reset
+check crossing_responses crossing.m START=1 RST_PULSES=1 FRST_PULSES=1
+check crossing_core_pulses crossing.m START=1 RST_PULSES=2 FRST_PULSES=0 RESPONSES=0
+check crossing_fabric_pulses crossing.m START=1 RST_PULSES=0 FRST_PULSES=2 RESPONSES=0
 
 echo "model: PASS"

@@ -138,6 +138,22 @@ Open:
   acts: 19 of 100 seeds of that run did so, on the RTL before and after
   the crossing change.
 
+- The Murphi model of the AHB crossing (model/crossing.m, `make model`,
+  outside CI) fails three of its checks on the current crossing, from a
+  crossing left idle by earlier resets: a 3-cycle `rst_n` pulse followed
+  by a stopped `clk` lets the slave relaunch while `link_busy` is high, and
+  an access ends OKAY without reaching the core (`crossing_responses`);
+  two `rst_n` pulses open a gap of 1 to 2 cycles in `core_in_reset`
+  between the synchronizer and the end of the reset pipeline, in which the
+  core hold drops and an access that the slave ended with ERROR is carried
+  out (`crossing_core_pulses`); two `frst_n` pulses with no `fclk` edge
+  between them do the same through a one-edge blip of the synchronized
+  `frst_n` (`crossing_fabric_pulses`). The script stops at the first, so
+  the other two were run by hand. The equations before the armed flags
+  fail a single 3-cycle `rst_n` pulse through the same gap. The power-up
+  run from arbitrary start values did not finish in 300 s and is not in
+  the script. These faults are not mended, and the top being laid out
+  carries them.
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
