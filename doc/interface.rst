@@ -25,6 +25,7 @@ port                dir   width  function
 =================== ===== ====== =====================================================
 ``clk``             in    1      core clock, 1.0 GHz
 ``fclk``            in    1      AHB-Lite clock, 250 MHz, asynchronous to ``clk``
+                                 and at most a quarter of its frequency
 ``rst_n``           in    1      core reset, active low, asynchronous
 ``frst_n``          in    1      fabric reset, active low, released on ``fclk``
 ``vec_wrK_valid``   in    1      write stream K (K = 0, 1)

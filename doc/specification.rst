@@ -498,12 +498,13 @@ has seen the acknowledge low after its synchronized reset, and the other
 half acknowledges only an armed hold, so a level that a stopped clock keeps
 from power-up never ends a hold. With ``fclk`` stopped, a core reset thus
 keeps the crossing in reset until ``fclk`` runs. Arming adds a crossing of
-each clock to every reset. In the bench's ``reset_core`` run the first AHB
-access to end with OKAY started 4.2 and 7.2 ``fclk`` cycles after
-``rst_n`` rose, and in its ``reset_fabric`` run an access taken at the
-first edge with ``frst_n`` high waited 12 cycles in its data phase. The request and acknowledge toggles leave reset
-equal, so no access is seen on exit, and an access in flight ends with
-ERROR. Each reset must stay low for at least 3
+each clock to every reset. The fabric half arms only from the second
+``fclk`` edge with its synchronized reset high. Between two ``frst_n``
+pulses that reset can be high for a single edge, and an acknowledge drawn
+by an arming there could still be in its synchronizer when the half arms
+again, and would end the hold of the second pulse. The request and
+acknowledge toggles leave reset equal, so no access is seen on exit, and an
+access in flight ends with ERROR. Each reset must stay low for at least 3
 cycles of its own clock. What each reset does at the ports is in
 *Golmud-PMU interface*, section "Resets".
 
@@ -556,6 +557,14 @@ collide.
   their return registers, and the read enable with route changes. It checks
   FIFO overflow, lost and duplicated vectors, order, and that the stream
   always finishes.
+- ``model/crossing.m`` holds both halves of the AHB crossing register by
+  register, with each two-flop synchronizer, the core reset pipeline, the
+  configuration bus and the slave's launches. The edges of both clocks are
+  interleaved, and a synchronizer may take a change one edge late, as a
+  metastable first flop can. It checks that the core starts only an access
+  that the slave launched and is still waiting for, that every response
+  is for an access carried out, and that the holds end within a bounded
+  number of rounds of both clocks.
 
 =================== ===================================================== ======= ======
 run                 configuration                                         states  result
@@ -570,6 +579,25 @@ read_pipe           2 lanes on 2 banks, D = 2, 2 credit-return and 2       4436 
 
 The three runs take about 10 s. A copy of each model with a planted fault
 fails.
+
+The crossing model holds every case below when each ``fclk`` period spans
+at least 3 ``clk`` periods. The interface limits ``fclk`` to a quarter of
+the frequency of ``clk``, which leaves that margin for jitter at the rated
+clocks. A fabric half that arms at its first edge out of reset fails two
+``frst_n`` pulses at 4 ``clk`` periods.
+
+======================================== ======================================
+case, from an idle crossing              fails when an ``fclk`` period can span
+======================================== ======================================
+one pulse of each reset, no responses    never
+one pulse of each reset, responses       no ``clk`` edge (``clk`` stopped)
+two ``rst_n`` pulses                     1 ``clk`` period
+two ``frst_n`` pulses                    2 ``clk`` periods
+======================================== ======================================
+
+Two pulses of one reset with one of the other also hold at 3 ``clk``
+periods. Those two runs take 3 and 5 minutes on one thread, so they ran
+once by hand and are not part of ``make model``.
 
 What the models showed:
 

@@ -6,6 +6,8 @@ const
   FRST_PULSES: 1;                      -- frst_n pulses after power-up
   ROUNDS: 0;                           -- quiet rounds within which the holds must end, 0 leaves it out
   RESPONSES: 1;                        -- 0 leaves out the check of the slave's responses
+  ARM_WAIT: 1;                         -- 0 lets the fabric half arm at the first edge out of reset
+  RATIO: 0;                            -- fewest clk edges between two fclk edges, 0 leaves it out
 
 type
   sync_t: record
@@ -22,7 +24,7 @@ type
     CORE_HOLD, CORE_ARMED, CORE_HOLD_ACK, REQUEST_SEEN, BUSY, ACKNOWLEDGE_TOGGLE,
     BUS_VALID, BUS_BUSY, BUS_RESPONSE,
     FABRIC_HOLD_CORE, FABRIC_ARMED_CORE, FABRIC_HOLD_ACK_CORE, REQUEST_CORE,
-    FABRIC_HOLD, FABRIC_ARMED, FABRIC_SETTLE, REQUEST_TOGGLE, SLAVE_WAITING,
+    FABRIC_HOLD, FABRIC_ARMED, FABRIC_RST_LATE_N, FABRIC_SETTLE, REQUEST_TOGGLE, SLAVE_WAITING,
     CORE_RST_FABRIC_N, CORE_HOLD_FABRIC, CORE_ARMED_FABRIC, CORE_HOLD_ACK_FABRIC, ACKNOWLEDGE_FABRIC,
     FABRIC_HOLD_ACK
   };
@@ -49,6 +51,7 @@ var
   -- FABRIC HALF
   fabric_hold: boolean;
   fabric_armed: boolean;
+  fabric_rst_late_n: boolean;          -- fabric_rst_n one fclk edge later
   fabric_hold_ack: boolean;
   fabric_settle: boolean;
   request_toggle: boolean;
@@ -90,6 +93,7 @@ var
   rounds: rounds_t;
   round_clk: boolean;
   round_fclk: boolean;
+  clk_count: 0..RATIO;                 -- clk edges since the last fclk edge, up to RATIO
 
 -- SYNCHRONIZER FLOPS
 -- Only a change made at the last edge of the source clock, or at a pin, can
@@ -262,6 +266,7 @@ begin
   if fabric_reset_sync.stable then
     if isundefined(fabric_hold) then return FABRIC_HOLD; end;
     if isundefined(fabric_armed) then return FABRIC_ARMED; end;
+    if ARM_WAIT = 1 & isundefined(fabric_rst_late_n) then return FABRIC_RST_LATE_N; end;
     if isundefined(fabric_settle) then return FABRIC_SETTLE; end;
     if isundefined(request_toggle) then return REQUEST_TOGGLE; end;
     if isundefined(slave_waiting) then return SLAVE_WAITING; end;
@@ -340,6 +345,7 @@ begin
   case REQUEST_CORE: request_sync.stable := value;
   case FABRIC_HOLD: fabric_hold := value;
   case FABRIC_ARMED: fabric_armed := value;
+  case FABRIC_RST_LATE_N: fabric_rst_late_n := value;
   case FABRIC_HOLD_ACK: fabric_hold_ack := value;
   case FABRIC_SETTLE: fabric_settle := value;
   case REQUEST_TOGGLE: request_toggle := value;
@@ -391,6 +397,7 @@ begin
   rounds := 0;
   round_clk := false;
   round_fclk := false;
+  clk_count := 0;
 
   if START = 0 then
     scramble(core_reset_sync);
@@ -404,6 +411,11 @@ begin
     undefine fabric_hold_ack;
     undefine fabric_settle;
     undefine request_toggle;
+    if ARM_WAIT = 1 then
+      undefine fabric_rst_late_n;
+    else
+      fabric_rst_late_n := true;
+    end;
     scramble(core_rst_sync);
     scramble(core_hold_sync);
     scramble(core_hold_ack_sync);
@@ -440,6 +452,7 @@ begin
 
     fabric_hold := false;
     fabric_hold_ack := false;
+    fabric_rst_late_n := true;
     fabric_settle := false;
     request_toggle := false;
     steady(core_rst_sync, true);
@@ -644,6 +657,9 @@ begin
   if !rst_n & rst_edges < 3 then
     rst_edges := rst_edges + 1;
   end;
+  if clk_count < RATIO then
+    clk_count := clk_count + 1;
+  end;
   round_clk := true;
   count_round();
 end;
@@ -664,6 +680,7 @@ rule "fclk edge"
   & (!hold_ack_capture | may_capture(core_hold_ack_sync, core_hold_ack))
   & (!acknowledge_capture | may_capture(acknowledge_sync, acknowledge_toggle))
   & fclk_started & unknown() = NOTHING
+  & clk_count = RATIO
   & (!launch | (both_reset() & fabric_runs() & link_ready() & !slave_waiting & (frst_n | frst_edges = 0)))
 ==>
 var
@@ -688,7 +705,7 @@ begin
 
     if ARMED = 1 then
       next_hold := !fabric_rst_n | (fabric_hold & !(core_hold_ack_sync.stable & fabric_armed & !request_toggle));
-      next_armed := fabric_rst_n & fabric_hold & (fabric_armed | !core_hold_ack_sync.stable);
+      next_armed := fabric_rst_n & fabric_rst_late_n & fabric_hold & (fabric_armed | !core_hold_ack_sync.stable);
       next_hold_ack := core_hold_sync.stable & core_armed_sync.stable & !request_toggle;
     else
       next_hold := !fabric_rst_n | (fabric_hold & !(core_hold_ack_sync.stable & !request_toggle));
@@ -746,12 +763,18 @@ begin
     fabric_hold := next_hold;
     fabric_armed := next_armed;
     fabric_hold_ack := next_hold_ack;
+    if ARM_WAIT = 1 then
+      fabric_rst_late_n := fabric_rst_n;
+    end;
 
   else
     undefine fabric_hold;
     undefine fabric_hold_ack;
     undefine fabric_settle;
     undefine request_toggle;
+    if ARM_WAIT = 1 then
+      undefine fabric_rst_late_n;
+    end;
     if frst_n then
       undefine slave_waiting;
     else
@@ -779,6 +802,7 @@ begin
   if !frst_n & frst_edges < 3 then
     frst_edges := frst_edges + 1;
   end;
+  clk_count := 0;
   round_fclk := true;
   count_round();
 end;

@@ -92,21 +92,32 @@ check read_pipe_near_eight_lanes read_pipe.m LANES=8 BANKS=1 PATTERNS=1 MERGE_ST
 check read_pipe_full_depth read_pipe.m DEPTH=12 VECTORS=13 ROUTE_CLOSES=1
 
 # AHB CROSSING
-# From an idle crossing, with the slave's responses left out. A 3-cycle rst_n
-# pulse leaves core_in_reset low for up to 2 cycles between the synchronizer
-# and the end of the reset pipeline. Without the armed registers the core
-# hold ends there on the acknowledge of the same reset.
+# From an idle crossing, with the slave's responses left out, at any ratio
+# of the clocks. A 3-cycle rst_n pulse leaves core_in_reset low for up to 2
+# cycles between the synchronizer and the end of the reset pipeline.
+# Without the armed registers the core hold ends there on the acknowledge
+# of the same reset.
 check crossing_core_reset crossing.m START=1 RST_PULSES=1 FRST_PULSES=0 RESPONSES=0 ROUNDS=20
 check_fails crossing_old_core_reset crossing.m "start without a launched access" \
   ARMED=0 START=1 RST_PULSES=1 FRST_PULSES=0 RESPONSES=0
 
-# One pulse of each reset at any time. The holds end within 20 rounds of
+# One pulse of each reset at any time. The holds end within 21 rounds of
 # both clocks after both resets are high.
-check crossing_both_resets crossing.m START=1 RST_PULSES=1 FRST_PULSES=1 RESPONSES=0 ROUNDS=20
+check crossing_both_resets crossing.m START=1 RST_PULSES=1 FRST_PULSES=1 RESPONSES=0 ROUNDS=21
 
-# The slave's responses, then two pulses of one reset
-check crossing_responses crossing.m START=1 RST_PULSES=1 FRST_PULSES=1
-check crossing_core_pulses crossing.m START=1 RST_PULSES=2 FRST_PULSES=0 RESPONSES=0
-check crossing_fabric_pulses crossing.m START=1 RST_PULSES=0 FRST_PULSES=2 RESPONSES=0
+# The slave's responses and pairs of pulses need the interface's clock
+# range. RATIO=3 allows any fclk period of at least 3 clk periods, which
+# covers the range of 4 with margin for jitter.
+check crossing_responses crossing.m START=1 RATIO=3 RST_PULSES=1 FRST_PULSES=1
+check crossing_core_pulses crossing.m START=1 RATIO=3 RST_PULSES=2 FRST_PULSES=0 RESPONSES=0
+check crossing_fabric_pulses crossing.m START=1 RATIO=3 RST_PULSES=0 FRST_PULSES=2
+
+# A fabric half that arms at its first edge out of reset fails two frst_n
+# pulses at the rated ratio. The mended one still fails them when an fclk
+# period can hold as few as 2 clk edges.
+check_fails crossing_fabric_pulses_first_edge crossing.m "start without a launched access" \
+  ARM_WAIT=0 START=1 RATIO=4 RST_PULSES=0 FRST_PULSES=2 RESPONSES=0
+check_fails crossing_fabric_pulses_ratio_2 crossing.m "response for an access that was not served" \
+  START=1 RATIO=2 RST_PULSES=0 FRST_PULSES=2
 
 echo "model: PASS"

@@ -42,9 +42,16 @@ module cl_cdc (
     // an armed hold, so the acknowledge has to fall and rise again on the
     // other clock. A level that a stopped clock keeps from power-up, before
     // its half was ever reset, therefore never ends a hold.
+    //
+    // The fabric half arms only from the second fclk edge with its
+    // synchronized reset high. Between two frst_n pulses that reset can be
+    // high for a single edge; an arming there would draw an acknowledge that
+    // can still be in its synchronizer when the half arms again after the
+    // second pulse, and would end that hold.
 
     reg  fabric_hold;
     reg  fabric_armed;
+    reg  fabric_rst_late_n;
     reg  fabric_hold_ack;
     reg  fabric_settle;
     reg  request_toggle;
@@ -131,7 +138,8 @@ module cl_cdc (
 
     always @(posedge fclk) begin
         fabric_hold <= ~fabric_rst_n | (fabric_hold & ~(core_hold_ack_fabric & fabric_armed & ~request_toggle));
-        fabric_armed <= fabric_hold & fabric_rst_n & (fabric_armed | ~core_hold_ack_fabric);
+        fabric_armed <= fabric_hold & fabric_rst_n & fabric_rst_late_n & (fabric_armed | ~core_hold_ack_fabric);
+        fabric_rst_late_n <= fabric_rst_n;
         fabric_hold_ack <= core_hold_fabric & core_armed_fabric & ~request_toggle;
     end
 
