@@ -658,6 +658,16 @@ Each counterexample is a test:
   conflicts run reads continuously with two or more lanes on one bank, and
   checks every lane, the order, and that the replay counter rises by k - 1
   for a vector with k lanes on one bank.
+- A fabric half that arms on a single edge of its synchronized reset
+  between two ``frst_n`` pulses ends the second hold on a stale
+  acknowledge. The bench's ``fabric_reset_pulses`` run makes 300 pairs of
+  pulses, with at most one ``fclk`` edge seeing ``frst_n`` high between
+  them, and writes late captures into the crossing's synchronizers and
+  ``u_fabric_reset_sync`` at random. After each pair it reads, writes and
+  reads back one PMU register twice and expects OKAY, the written values
+  and exactly five accesses in the core. It needs the bench built with
+  internal probes. The counterexamples that need ``fclk`` faster than the
+  interface allows have no test.
 
 What the models leave out:
 
@@ -669,6 +679,10 @@ What the models leave out:
 - ``read_pipe.m`` has 2 lanes and one PMU on one stream, without the
   reserved stages, the pattern, buffer availability and halt, which are a
   free choice to issue or not. Data is the vector number on each lane.
+- ``crossing.m`` has one access at a time and no data, and the
+  configuration bus answers after any number of cycles. The AHB slave is
+  reduced to its launches and responses, and the host makes no access
+  before both domains have been reset.
 
 
 Floorplan

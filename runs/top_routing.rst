@@ -443,5 +443,9 @@ two rounds, 584 slew drivers to SLVT and 1,741 cells to RVT for hold
 delay cells on 1,029 functional endpoints (none given fewer than their
 miss needs) and 3 scan inputs, legalized them (largest move 34.3 um),
 destroyed the wires of all 66,306 routed nets and routed every net again
-at 14 threads; that route was running when this record was written.
+at 14 threads. It ended its iteration 0 with 49,262 violations (about
+50 minutes) and iteration 1 with 10,229 (about 40 minutes), and was
+stopped in iteration 2 when the crossing's fabric arming changed the RTL
+(commit 7eccd4a). No database of that route was kept, and that layout
+went no further.
 

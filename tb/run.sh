@@ -59,7 +59,7 @@ for argument in "$@"; do
     *) tests="$tests $argument" ;;
   esac
 done
-[ -n "$tests" ] || tests="workload conflicts tokens ahb routes small reset_core reset_fabric status random@1 random@2 random@3 powerup_fclk_idle"
+[ -n "$tests" ] || tests="workload conflicts tokens ahb routes small reset_core reset_fabric fabric_reset_pulses status random@1 random@2 random@3 powerup_fclk_idle"
 status=0
 for test in $tests; do
   case $test in

@@ -96,6 +96,38 @@ module tb_cluster;
     fabric_reset_go = 0;
   end
 
+  // Two pulses, sampled low by pair_first_cycles and then pair_second_cycles edges. Between them
+  // frst_n falls again pair_fall_ns before the next edge (pair_high_edges 0, no edge samples it
+  // high) or pair_fall_ns after that edge (pair_high_edges 1).
+  int  pair_first_cycles = 3;
+  int  pair_high_edges = 0;
+  real pair_fall_ns = 0.5;
+  int  pair_second_cycles = 3;
+  bit  pair_go = 0;
+  bit  pair_second_low = 0;
+
+  initial forever begin
+    wait (pair_go);
+    if ($realtime != fclk_rise_time) @(posedge fclk);
+    #(FRST_DELAY_NS);
+    frst_n = 0;
+    repeat (pair_first_cycles) @(posedge fclk);
+    #(FRST_DELAY_NS);
+    frst_n = 1;
+    if (pair_high_edges == 0) #(FCLK_PERIOD_NS - FRST_DELAY_NS - pair_fall_ns);
+    else begin
+      @(posedge fclk);
+      #(pair_fall_ns);
+    end
+    frst_n = 0;
+    pair_second_low = 1;
+    repeat (pair_second_cycles) @(posedge fclk);
+    #(FRST_DELAY_NS);
+    frst_n = 1;
+    pair_second_low = 0;
+    pair_go = 0;
+  end
+
   // DUT
   logic         wr_valid [2];
   logic         wr_ready [2];
@@ -419,6 +451,82 @@ module tb_cluster;
       if (rd_valid[k]) rd_new[k] = rd_ready[k];
     end
   endfunction
+
+  // LATE CAPTURES
+  // A zero-delay run never shows a metastable first flop. While late_on is set, the first capture
+  // after an input change that came within one source clock period of the edge is taken late with
+  // late_percent chance: the old value is written back into meta just after the edge. frst_n is
+  // released synchronously, so only its fall counts, within one clk period. The input changes are
+  // watched only from late_watch on, which must lead late_on by a few fclk cycles.
+  localparam int LATE_SYNCS = 10;
+  localparam real LATE_SETTLE_NS = 0.001;
+  localparam real LATE_WRITE_NS = 0.01;
+
+  bit        late_watch = 0;
+  bit        late_on = 0;
+  int        late_percent = 0;
+  bit [31:0] late_rng = 1;
+  real       late_change [LATE_SYNCS];
+  logic      late_last [LATE_SYNCS];
+  real       late_capture [LATE_SYNCS];
+  int        late_taken [LATE_SYNCS];
+  string     late_names [LATE_SYNCS] = '{"u_fabric_reset_sync", "u_core_rst_sync", "u_core_hold_sync",
+                                         "u_core_armed_sync", "u_core_hold_ack_sync", "u_acknowledge_sync",
+                                         "u_fabric_hold_sync", "u_fabric_armed_sync", "u_fabric_hold_ack_sync",
+                                         "u_request_sync"};
+
+  function automatic bit late_draw();
+    late_rng ^= late_rng << 13;
+    late_rng ^= late_rng >> 17;
+    late_rng ^= late_rng << 5;
+    return late_rng % 100 < late_percent;
+  endfunction
+
+`define LATE_CAPTURE(INDEX, SYNC, SOURCE_EVENT, CAPTURE_CLOCK, WINDOW_NS, FALL_ONLY) \
+  always @(SOURCE_EVENT) if (late_watch) begin \
+    real edge_time; \
+    edge_time = $realtime; \
+    #(LATE_SETTLE_NS); \
+    if (SYNC.d !== late_last[INDEX]) late_change[INDEX] = edge_time; \
+    late_last[INDEX] = SYNC.d; \
+  end \
+  always @(posedge CAPTURE_CLOCK) if (late_watch) begin \
+    bit old_value; \
+    bit fresh; \
+    real age; \
+    old_value = !SYNC.d; \
+    fresh = late_change[INDEX] > late_capture[INDEX]; \
+    age = $realtime - late_change[INDEX]; \
+    late_capture[INDEX] = $realtime; \
+    if (late_on && fresh && age > 0.0 && age < (WINDOW_NS) && !(FALL_ONLY && !old_value) && late_draw()) begin \
+      late_taken[INDEX]++; \
+      #(LATE_WRITE_NS) SYNC.meta = old_value; \
+    end \
+  end
+
+  `LATE_CAPTURE(0, dut.u_fabric_reset_sync, frst_n, fclk, period_ns, 1)
+  `LATE_CAPTURE(1, dut.u_cdc.u_core_rst_sync, rst_n, fclk, period_ns, 0)
+  `LATE_CAPTURE(2, dut.u_cdc.u_core_hold_sync, posedge clk, fclk, period_ns, 0)
+  `LATE_CAPTURE(3, dut.u_cdc.u_core_armed_sync, posedge clk, fclk, period_ns, 0)
+  `LATE_CAPTURE(4, dut.u_cdc.u_core_hold_ack_sync, posedge clk, fclk, period_ns, 0)
+  `LATE_CAPTURE(5, dut.u_cdc.u_acknowledge_sync, posedge clk, fclk, period_ns, 0)
+  `LATE_CAPTURE(6, dut.u_cdc.u_fabric_hold_sync, posedge fclk, clk, FCLK_PERIOD_NS, 0)
+  `LATE_CAPTURE(7, dut.u_cdc.u_fabric_armed_sync, posedge fclk, clk, FCLK_PERIOD_NS, 0)
+  `LATE_CAPTURE(8, dut.u_cdc.u_fabric_hold_ack_sync, posedge fclk, clk, FCLK_PERIOD_NS, 0)
+  `LATE_CAPTURE(9, dut.u_cdc.u_request_sync, posedge fclk, clk, FCLK_PERIOD_NS, 0)
+`undef LATE_CAPTURE
+
+  // fclk edges at which the fabric half saw its synchronized reset high for exactly one edge
+  int fabric_high_run = 0;
+  int fabric_single_highs = 0;
+
+  always @(posedge fclk) begin
+    if (late_on && dut.fabric_rst_n) fabric_high_run++;
+    else if (late_on) begin
+      if (fabric_high_run == 1) fabric_single_highs++;
+      fabric_high_run = 0;
+    end
+  end
 `endif
 
   function automatic void sample_streams();
@@ -2803,6 +2911,111 @@ module tb_cluster;
       finish_pair(16);
     endtask
 
+    // FABRIC RESET PULSES
+    // Two frst_n pulses close together, with late synchronizer captures, then five beats back to
+    // back from the release: read, write, read, write, read of one PMU register. +pairs=N sets the
+    // number of pulse pairs, and +late_percent=P holds the chance of a late capture at P.
+    task automatic test_fabric_reset_pulses();
+`ifdef INTERNAL_PROBES
+      bit [31:0] addr = pmu_address(7, PMU_RD_DIM0 + 8);
+      int late_steps [4] = '{100, 75, 50, 25};
+      int pairs;
+      int fixed_percent;
+      int start_edge;
+      int late_total = 0;
+      bit [31:0] expected;
+      bit [31:0] mask;
+      string what;
+      string problem;
+      string beats;
+      string response;
+      string beat_names [5] = '{"first read", "first write", "second read", "second write", "third read"};
+
+      if (!$value$plusargs("pairs=%d", pairs)) pairs = 300;
+      if (!$value$plusargs("late_percent=%d", fixed_percent)) fixed_percent = -1;
+      late_rng = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+      if (late_rng == 0) late_rng = 1;
+      late_watch = 1;
+      wait_fclk(4);
+      late_on = 1;
+
+      for (int pair = 0; pair < pairs; pair++) begin
+        pair_first_cycles = 3 + rand_below(3);
+        pair_high_edges = rand_below(2);
+        if (pair_high_edges == 0) pair_fall_ns = 0.001 * (20 + rand_below(960));
+        else pair_fall_ns = 0.001 * (20 + rand_below(3964));
+        pair_second_cycles = chance(60) ? 3 : 4 + rand_below(2);
+        start_edge = rand_below(4);
+        late_percent = fixed_percent >= 0 ? fixed_percent : late_steps[pair % 4];
+        what = $sformatf("pair %0d (frst_n low %0d edges, high %0d edges and falling %0.3f ns %s the edge, low %0d edges, late %0d%%, first address phase %0d edges after the release)",
+                         pair, pair_first_cycles, pair_high_edges, pair_fall_ns, pair_high_edges == 0 ? "before" : "after",
+                         pair_second_cycles, late_percent, start_edge);
+
+        // One access more or less before the pulses varies the parity of the request toggle.
+        if (chance(50)) ahb_check(REG_ID);
+        wait_fclk(rand_below(64));
+
+        ahb_clear();
+        ahb_add(0, addr, 0, NONSEQ, 3'b010, SINGLE, CHECK_NONE);
+        ahb_add(1, addr, rand32(), NONSEQ, 3'b010, SINGLE, CHECK_NONE);
+        ahb_add(0, addr, 0, NONSEQ, 3'b010, SINGLE, CHECK_NONE);
+        ahb_add(1, addr, rand32(), NONSEQ, 3'b010, SINGLE, CHECK_NONE);
+        ahb_add(0, addr, 0, NONSEQ, 3'b010, SINGLE, CHECK_NONE);
+        crossings = 0;
+
+        // pulses, then the beats from the release edge or up to 3 edges later
+        pair_go = 1;
+        if (start_edge == 0) begin
+          wait (pair_second_low);
+          wait_fclk(pair_second_cycles - 1);
+          ahb_at_release = 1;
+          ahb_execute();
+          ahb_at_release = 0;
+        end
+        else begin
+          wait (!pair_go);
+          wait_fclk(start_edge - 1);
+          ahb_execute();
+        end
+        if (pair_go) begin
+          fail($sformatf("%s: the beats ended before the second pulse", what));
+          return;
+        end
+
+        // every beat OKAY, reads with the last value written
+        problem = "";
+        beats = "";
+        for (int b = 0; b < 5; b++) begin
+          void'(cl.access(beat_write[b], addr, 3'b010, beat_wdata[b], expected, mask));
+          response = result_resp[b] == RESP_OKAY ? "OKAY" : result_resp[b] == RESP_ERROR ? "ERROR" : "no response";
+          if (b > 0) beats = {beats, ", "};
+          if (beat_write[b]) beats = {beats, $sformatf("write %h ", beat_wdata[b]), response};
+          else beats = {beats, $sformatf("read %h ", result_rdata[b]), response};
+          if (problem != "") continue;
+          if (result_resp[b] != RESP_OKAY)
+            problem = {beat_names[b], " of PMU 7 RD_DIM2 ended with ", response, " with no core reset"};
+          else if (!beat_write[b] && ((result_rdata[b] ^ expected) & mask) != 0)
+            problem = $sformatf("%s of PMU 7 RD_DIM2 returned %h, last value written %h", beat_names[b], result_rdata[b], expected & mask);
+        end
+        if (problem == "" && crossings != 5) problem = $sformatf("%0d accesses crossed into the core domain for 5 beats", crossings);
+        if (problem != "") begin
+          fail($sformatf("%s: %s (beats: %s)", what, problem, beats));
+          return;
+        end
+      end
+
+      late_on = 0;
+      late_watch = 0;
+      ahb_check(addr);
+      foreach (late_taken[i]) late_total += late_taken[i];
+      $display("fabric reset pulses: %0d pairs, %0d single-edge highs of the synchronized reset, %0d late captures",
+               pairs, fabric_single_highs, late_total);
+      foreach (late_taken[i]) $display("  %-24s %0d late", late_names[i], late_taken[i]);
+`else
+      fail("fabric_reset_pulses needs a bench built with INTERNAL_PROBES, because it writes late captures into the synchronizers");
+`endif
+    endtask
+
     // POWER-UP WITH FCLK STOPPED
     // rst_n is pulsed while fclk is stopped, so the fabric half of the crossing keeps its power-up
     // state until frst_n falls and fclk starts. The master stays idle until every register is read.
@@ -3041,6 +3254,7 @@ module tb_cluster;
         "random": test_random();
         "reset_core": test_reset_core();
         "reset_fabric": test_reset_fabric();
+        "fabric_reset_pulses": test_fabric_reset_pulses();
         "status": test_status();
         "powerup_fclk_idle": ;
         default: fail("unknown test");

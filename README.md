@@ -28,19 +28,18 @@ off with `signoff run signoff/pmu.toml --record`, runs/pmu_signoff.rst),
 and again with the same figures when rebuilt by `make` from an empty
 build folder on a new machine at commit 35f849f. The RTL is frozen at
 commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
-outlines). Two changes to the top's RTL followed it: the AHB slave's
-reset (commit e486324) and the AHB crossing's reset handshake (commit
-6850c27). The top was last signed off at commit bee7057, before both and
-on the sixth routing's PMU views, with **SIGNOFF FAIL**
+outlines). Three changes to the top's RTL followed it: the AHB slave's
+reset (commit e486324), the AHB crossing's reset handshake (commit
+6850c27) and the crossing's fabric half arming one edge later (commit
+7eccd4a). The top was last signed off at commit bee7057, before
+all three and on the sixth routing's PMU views, with **SIGNOFF FAIL**
 (runs/top_signoff.rst, third whole run), and its figures below are of
-that database. The top is being laid out again with both changes by
+that database. The layout with the first two changes (commit 85f9e1d,
+runs/top_routing.rst) was stopped in its route after the ECO. The top is
+being laid out again with all three by
 `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` from
-synthesis. At commit 75527e4 its first route had 47 violations and the
-ECO had brought setup to +4.6 ps by Vt swaps (runs/top_routing.rst), and
-the route after the ECO was running; that route's reroutes, the final
-database, sign-off and the flat check have not run on it. At commit
-6850c27 the top's lock, design, bench, coverage and mutants checks pass on
-the RTL.
+synthesis; no stage of that run is recorded yet. At commit 6850c27 the
+top's lock, design, bench, coverage and mutants checks pass on the RTL.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -119,11 +118,11 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top with both RTL changes has no routed database yet. On its last
-  clock-tree stage (commit 6200b35, trial views) the top's own registers
-  spread over 79.9 ps at SS (flat skew estimate 103.2 ps), and the tap
-  alignment did not settle (13 to 27 taps moved in every pass). Its
-  detailed routes spent 23 to 31 minutes on each stubborn-tiles
+- The top with the three RTL changes has no routed database yet. In the
+  clock-tree stage of an earlier run (commit 6200b35, trial views) the
+  top's own registers spread over 79.9 ps at SS (flat skew estimate
+  103.2 ps), and the tap alignment did not settle (13 to 27 taps moved in
+  every pass). The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
   iteration with one worker busy; the cause has not been read, and the
   top's first route now stops before those iterations.
 - A core reset that comes while the crossing is still leaving an earlier
@@ -135,25 +134,23 @@ Open:
   the register read-back. From random start values the switch's
   read-FIFO assertion (rtl/cl_switch.v) can take a random low on the
   reset pipeline for its first reset and abort the run before the reset
-  acts: 19 of 100 seeds of that run did so, on the RTL before and after
-  the crossing change.
-
-- The Murphi model of the AHB crossing (model/crossing.m, `make model`,
-  outside CI) fails three of its checks on the current crossing, from a
-  crossing left idle by earlier resets: a 3-cycle `rst_n` pulse followed
-  by a stopped `clk` lets the slave relaunch while `link_busy` is high, and
-  an access ends OKAY without reaching the core (`crossing_responses`);
-  two `rst_n` pulses open a gap of 1 to 2 cycles in `core_in_reset`
-  between the synchronizer and the end of the reset pipeline, in which the
-  core hold drops and an access that the slave ended with ERROR is carried
-  out (`crossing_core_pulses`); two `frst_n` pulses with no `fclk` edge
-  between them do the same through a one-edge blip of the synchronized
-  `frst_n` (`crossing_fabric_pulses`). The script stops at the first, so
-  the other two were run by hand. The equations before the armed flags
-  fail a single 3-cycle `rst_n` pulse through the same gap. The power-up
-  run from arbitrary start values did not finish in 300 s and is not in
-  the script. These faults are not mended, and the top being laid out
-  carries them.
+  acts: 19 of 100 seeds of that run did so.
+- The bench's run of paired fabric resets (`fabric_reset_pulses`) writes
+  late captures into the crossing's synchronizers through internal names,
+  so it runs only in the bench built with internal probes, not in
+  sign-off or on netlists. A late capture there always keeps the old value
+  for one whole edge, never an unknown one. `rst_n` is not pulsed in that
+  run, and the master is idle during the pulses.
+- The AHB crossing is specified for `fclk` at most a quarter of the
+  frequency of `clk` (doc/interface.rst, Cluster ports). The crossing
+  model holds with each `fclk` period at least 3 `clk` periods long. Two of
+  its counterexamples need clocks outside that range and are not mended:
+  an `rst_n` pulse followed by a stopped `clk` needs `fclk` edges with no
+  `clk` edge between them, and two `rst_n` pulses need an `fclk` period
+  shorter than 2 `clk` periods. The third, two `frst_n` pulses, failed
+  within the range, and the fabric half's later arming (commit
+  7eccd4a) mends it. The model's power-up run from arbitrary
+  start values is not in `make model`. POWERUP_NOTE
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
@@ -172,7 +169,7 @@ stream ports' slack at sign-off (runs/top_signoff.rst).
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; rtl/model/ holds the macro's simulation model |
-| tb/ | the self-checking cluster bench (13 runs in tb/run.sh, 12 in sign-off, where the fabric-reset run starts with the power-up run) |
+| tb/ | the self-checking cluster bench (14 runs in tb/run.sh, 12 in sign-off, where the fabric-reset run starts with the power-up run; the run of paired fabric resets needs the internal probes and is not in sign-off) |
 | model/ | Murphi models (`make model`) and the transaction-level reference model the bench uses (model/ref/) |
 | constraints/ | SDC of both levels, modes `func` and `shift` |
 | flow/ | synthesis settings and the Tcl stages of each level |
