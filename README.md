@@ -38,8 +38,9 @@ that database. The layout with the first two changes (commit 85f9e1d,
 runs/top_routing.rst) was stopped in its route after the ECO. The top is
 being laid out again with all three by
 `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` from
-synthesis; no stage of that run is recorded yet. At commit 6850c27 the
-top's lock, design, bench, coverage and mutants checks pass on the RTL.
+synthesis; no stage of that run is recorded yet. At commit 7eccd4a the
+top's lock, design, bench, coverage and mutants checks pass on the RTL
+(coverage 99.38% of lines and 99.42% of branches, mutants 93.3%).
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -150,7 +151,9 @@ Open:
   shorter than 2 `clk` periods. The third, two `frst_n` pulses, failed
   within the range, and the fabric half's later arming (commit
   7eccd4a) mends it. The model's power-up run from arbitrary
-  start values is not in `make model`. POWERUP_NOTE
+  start values is not in `make model`: with each `fclk` period at least
+  3 `clk` periods it explored 75 million states in 38 minutes on two
+  threads, found no error and was stopped with 24 million still queued.
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
