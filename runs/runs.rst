@@ -109,6 +109,8 @@ cluster, both changes  85f9e1d clock tree   -12.3      -14.9        +9.2     \- 
 cluster, both changes  85f9e1d global route -64.1      -177.6       -32.0    0        \-     after setup repair; -69.0 before
 cluster, both changes  85f9e1d routed       \-         \-           \-       0        47     6 iterations, 1 h 59 min, 14 threads
 cluster, both changes  85f9e1d ECO          +4.6       0.0          -48.1    0        47     Vt swaps; -129.3 before
+cluster, fabric arming 7eccd4a placement    -16.0      -39.2        -36.5    \-       \-     L outline; PMU trial views
+cluster, fabric arming 7eccd4a clock tree   -2.3       -3.0         +9.9     \-       \-     8,578 hold buffers, 5.54%
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

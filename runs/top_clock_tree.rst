@@ -342,3 +342,26 @@ its first pass and then 19, 24, 14, 4, 6, 4 and 6, with the worst tap
 -52.5 ps before repair, and setup -12.3 ps, hold +10.1 ps (SS) and
 +9.2 ps (FF) after it, with 7,534 hold buffers (4.91% of the cell area).
 
+
+The fabric half's arming, on the PMU's trial views
+--------------------------------------------------
+
+The crossing's fabric half now arms one edge later (commit 7eccd4a), so
+the top was built again from synthesis with the same command and views.
+Clock figures of the stage, before repair:
+
+============================== ====================== ======================
+SS                             this run               commit 85f9e1d
+============================== ====================== ======================
+clk pin to PMU clock pins      293.9 to 297.3 ps      295.0 to 298.4 ps
+top registers                  466.8 to 551.1 ps      493.0 to 558.4 ps
+top registers' spread          84.3 ps                65.4 ps
+flat skew (estimate)           84.3 ps                89.6 ps
+============================== ====================== ======================
+
+The tap alignment settled this time: 50 taps changed in its first pass,
+then 15, 11, 9, 5, 2 and none, with the worst tap 20.3 to 25.0 ps from
+its target. The PMU means lie inside the range of the top's registers,
+so their spread is the flat estimate. The stage read setup -140.4 ps and
+hold -52.6 ps before repair, and setup -2.3 ps, hold +10.0 ps (SS) and
++9.9 ps (FF) after it, with 8,578 hold buffers (5.54% of the cell area).

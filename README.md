@@ -119,11 +119,11 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top with the three RTL changes has no routed database yet. In the
-  clock-tree stage of an earlier run (commit 6200b35, trial views) the
-  top's own registers spread over 79.9 ps at SS (flat skew estimate
-  103.2 ps), and the tap alignment did not settle (13 to 27 taps moved in
-  every pass). The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
+- The top with the three RTL changes has no routed database yet. In its
+  clock-tree stage (runs/top_clock_tree.rst) the tap alignment settled
+  after 6 passes and the top's own registers spread over 84.3 ps at SS,
+  which is also the flat skew estimate; in two earlier runs the alignment
+  did not settle. The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
   iteration with one worker busy; the cause has not been read, and the
   top's first route now stops before those iterations.
 - A core reset that comes while the crossing is still leaving an earlier
