@@ -571,3 +571,23 @@ the switch's read counters (``u_switch/g_read[0].pending[3]``,
 -19.2 ps) and read data and configuration response registers up to
 -14.4 ps. Both are left to the repairs on the routed top.
 
+
+The fabric half's arming
+------------------------
+
+The run of commit 7eccd4a (*Top clock tree*, section "The fabric half's
+arming, on the PMU's trial views") routed globally with no overflow and
+18.79% of the routing resources used (M4 35.8%, M2 32.4%). The stage
+read setup -68.5 ps (TNS -1,578.2 ps) and hold -55.5 ps before its setup
+repair, and setup -47.7 ps (TNS -121.9 ps) and hold -35.2 ps after it,
+with 8,553 hold buffers (5.5% of the cell area). The worst endpoints are
+``scan_out[35]`` and ``scan_out[34]`` (-47.7 and -39.1 ps against their
+output budget), then ``u_slice4/pmu_wr_data[24]`` (-22.3 ps) and a
+configuration response register (-6.0 ps). The worst hold is on scan
+inputs of the configuration bus and token router (-35.2 to -17.4 ps).
+Both are left to the repairs on the routed top.
+
+With the clock nets routed alone, the top's registers read 460.9 to
+581.1 ps at SS (120.2 ps, against 84.3 ps on the clock-tree stage's
+estimate) and 281.6 to 382.6 ps at FF (101.0 ps). The PMU clock pins
+read 287.8 to 294.7 ps at SS.
