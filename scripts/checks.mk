@@ -89,7 +89,8 @@ check-utilization-placed:
 check-scan-shift-placed: checks-placed-views
 	SCAN_BUILD=$(CHECKS_BUILD)/scan_placed SCAN_PMU_NETLIST=$(CHECKS_PLACED)/pmu.v scripts/scan_shift.sh pmu
 	SCAN_BUILD=$(CHECKS_BUILD)/scan_placed SCAN_PMU_NETLIST=$(CHECKS_PLACED)/pmu.v \
-		SCAN_TOP_NETLIST=$(CHECKS_PLACED)/pmu_cluster.v scripts/scan_shift.sh pmu_cluster
+		SCAN_TOP_NETLIST=$(CHECKS_PLACED)/pmu_cluster.v SCAN_TOP_CHAINS=build/pmu_cluster/scan_chains.txt \
+		scripts/scan_shift.sh pmu_cluster
 
 # SELF-TESTS
 # Each check must fail on its deliberately bad input, for the reason given.
