@@ -112,6 +112,8 @@ cluster, both changes  85f9e1d ECO          +4.6       0.0          -48.1    0  
 cluster, fabric arming 7eccd4a placement    -16.0      -39.2        -36.5    \-       \-     L outline; PMU trial views
 cluster, fabric arming 7eccd4a clock tree   -2.3       -3.0         +9.9     \-       \-     8,578 hold buffers, 5.54%
 cluster, fabric arming 7eccd4a global route -47.7      -121.9       -35.2    0        \-     after setup repair; -68.5 before
+cluster, fabric arming 7eccd4a routed       \-         \-           \-       0        284    6 iterations, 1 h 37 min, 14 threads
+cluster, fabric arming 7eccd4a ECO          -12.6      -12.6        -57.5    0        284    Vt swaps; -92.9 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -449,3 +449,38 @@ stopped in iteration 2 when the crossing's fabric arming changed the RTL
 (commit 7eccd4a). No database of that route was kept, and that layout
 went no further.
 
+
+The fabric half's arming
+------------------------
+
+The route of the top at commit 7eccd4a (global route of *Top global
+route*, section "The fabric half's arming", 14 threads, first route
+stopped after iteration 5):
+
+========= =========== =========
+iteration violations  minutes
+========= =========== =========
+0         51,382      31.9
+1         11,325      27.8
+2         8,873       18.0
+3         1,179       10.7
+4         475         5.5
+5         284         3.2
+========= =========== =========
+
+The stage took 1 h 37 min (peak 24.2 GB) with nothing else running
+beside it but a scan-shift simulation on one core. The 284 left (85
+shorts, 114 end-of-line keep-out, 42 metal spacing, 26 end-of-line
+spacing, 16 cut spacing, 1 cut short) go to the ECO unrouted.
+
+The ECO stage read setup -92.9 ps (TNS -2,255.8 ps) and hold -61.5 ps on
+the extracted route. Two rounds moved 445 cells to SLVT, 665 slew
+drivers went to SLVT and 6,098 cells to RVT for hold (1,109 cells left
+on SLVT). Setup ended at -12.6 ps on ``scan_out[35]`` alone: its path
+leaves ``u_pmu4/scan_out[3]`` at 691.8 ps and crosses the die through
+seven BUFx12 and BUFx16f repeaters already on SLVT (746 ps of wire and
+buffers) to the port. Hold stayed at -57.5 ps in func, on scan inputs of
+the configuration bus and the token router and on ``u_slice0``'s read
+data registers (-45.2 ps), which the route after the ECO gives delay
+cells. That route started at once; it had not ended when this record was
+written.
