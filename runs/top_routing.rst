@@ -474,13 +474,38 @@ shorts, 114 end-of-line keep-out, 42 metal spacing, 26 end-of-line
 spacing, 16 cut spacing, 1 cut short) go to the ECO unrouted.
 
 The ECO stage read setup -92.9 ps (TNS -2,255.8 ps) and hold -61.5 ps on
-the extracted route. Two rounds moved 445 cells to SLVT, 665 slew
-drivers went to SLVT and 6,098 cells to RVT for hold (1,109 cells left
-on SLVT). Setup ended at -12.6 ps on ``scan_out[35]`` alone: its path
-leaves ``u_pmu4/scan_out[3]`` at 691.8 ps and crosses the die through
-seven BUFx12 and BUFx16f repeaters already on SLVT (746 ps of wire and
-buffers) to the port. Hold stayed at -57.5 ps in func, on scan inputs of
-the configuration bus and the token router and on ``u_slice0``'s read
-data registers (-45.2 ps), which the route after the ECO gives delay
-cells. That route started at once; it had not ended when this record was
-written.
+the extracted route. Two rounds moved 445 cells to SLVT, 665 slew drivers
+went to SLVT and 6,098 cells to RVT for hold (1,109 cells left on SLVT).
+Setup ended at -12.6 ps on ``scan_out[35]`` alone: its path leaves
+``u_pmu4/scan_out[3]`` at 691.8 ps and crosses the die through seven
+BUFx12 and BUFx16f repeaters already on SLVT (746 ps of wire and buffers)
+to the port. Hold stayed at -57.5 ps in func, on scan inputs of the
+configuration bus and the token router and on ``u_slice0``'s read data
+registers (-45.2 ps), which the route after the ECO gives delay cells.
+That route planned 284 repeaters and delay cells on 1,227 functional
+endpoints (62 of them given fewer than their miss needs, for their setup
+slack) and on one scan input, and was stopped at 80% of its first
+iteration when the clock read below sent the top back to its clock-tree
+stage.
+
+The flat timing script, run on the ECO's database and its extraction
+with the PMU's final views (a probe outside make; the route after the ECO
+adds no clock cell), read at SS: skew 174.0 ps, insertion 483.7 to
+657.7 ps, PMU clock pins 299.2 to 353.6 ps, setup -27.8 ps, hold
+-41.7 ps. The latest sinks are the configuration bus's registers on tap
+0. The clock path of ``u_cfg_bus/resp_rdata[6]`` shows the cause:
+
+.. code-block:: text
+
+                   263.93   87.27  493.13 ^ clk_tap_0_b1/A (BUFx12f_ASAP7_75t_L)
+
+``clk_tap_0_b`` stands in the channel east of ``u_pmu0`` at (180.4,
+65.9) um and ``clk_tap_0_b1`` in the channel west of it at (41.6,
+65.9) um, 139 um apart across the PMU. The PMU's view blocks M1 to M6 over
+its whole outline, so the wire cannot run east-west over it; the route
+took it round the PMU, 265 um long (140 um on M6, 124 um on M7), and
+its far end read 264 ps of slew and 87 ps of wire delay. The clock-tree
+stage had estimated it as a straight wire on M6. The tree's branch and
+leg points now avoid a leg whose two L-shaped routes both run east-west
+across a block (flow/pmu_cluster/clock_trunk.tcl), and the top goes back
+to its clock-tree stage.

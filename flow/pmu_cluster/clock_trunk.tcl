@@ -68,7 +68,7 @@ proc distance {a b} {
 # Rows in dbu, the spans taken by fixed cells, and points every 2 um on
 # every fourth row
 proc clock_geometry {} {
-    global rows site_width taken row_points
+    global rows site_width taken row_points block_boxes
     set block [ord::get_db_block]
     set rows {}
     foreach row [$block getRows] {
@@ -77,8 +77,14 @@ proc clock_geometry {} {
     }
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set taken {}
+    set block_boxes {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend block_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            continue
+        }
+        if {![$inst isFixed]} continue
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -109,8 +115,33 @@ proc nearest_row_point {xy} {
     return $best
 }
 
+# BLOCK CROSSINGS
+# The PMU's view blocks M1 to M6 over its whole outline, so over a PMU a
+# clock wire can run north-south on M7 but not east-west. A leg whose two
+# L-shaped routes both run east-west across a PMU is routed round it: on
+# the route of commit 7eccd4a the leg clk_tap_0_b_net, 139 um across
+# u_pmu0, was routed 265 um long, its far end read 264 ps of slew at SS,
+# and tap 0 arrived about 100 ps after the others.
+proc runs_across_block {y x0 x1} {
+    global block_boxes
+    foreach box $block_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y > $by0 && $y < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc leg_crosses_block {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {[runs_across_block $ay $ax $bx] && [runs_across_block $by $ax $bx]}]
+}
+
 # The row point that splits a path of length um from source to target into
-# two legs as equal as the rows allow.
+# two legs as equal as the rows allow. A point with a leg across a block is
+# taken only if no other point fits.
 proc branch_point {source target length} {
     global row_points
     set best {}
@@ -119,6 +150,10 @@ proc branch_point {source target length} {
         set first [distance $source $point]
         set second [distance $point $target]
         set cost [expr {10.0 * abs($first + $second - $length) + abs($first - $second)}]
+        if {$cost >= $best_cost} continue
+        if {[leg_crosses_block $source $point] || [leg_crosses_block $point $target]} {
+            set cost [expr {$cost + 1e6}]
+        }
         if {$cost < $best_cost} {
             set best $point
             set best_cost $cost
