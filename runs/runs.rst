@@ -114,6 +114,8 @@ cluster, fabric arming 7eccd4a clock tree   -2.3       -3.0         +9.9     \- 
 cluster, fabric arming 7eccd4a global route -47.7      -121.9       -35.2    0        \-     after setup repair; -68.5 before
 cluster, fabric arming 7eccd4a routed       \-         \-           \-       0        284    6 iterations, 1 h 37 min, 14 threads
 cluster, fabric arming 7eccd4a ECO          -12.6      -12.6        -57.5    0        284    Vt swaps; -92.9 before
+cluster, legs off PMUs 5944e4e clock tree   -1.9       -2.3         +9.9     \-       \-     8,561 hold buffers, 5.53%
+cluster, legs off PMUs 5944e4e global route -14.1      -62.8        -35.7    0        \-     after setup repair; -63.4 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

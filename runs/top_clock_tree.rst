@@ -365,3 +365,23 @@ its target. The PMU means lie inside the range of the top's registers,
 so their spread is the flat estimate. The stage read setup -140.4 ps and
 hold -52.6 ps before repair, and setup -2.3 ps, hold +10.0 ps (SS) and
 +9.9 ps (FF) after it, with 8,578 hold buffers (5.54% of the cell area).
+
+No leg across a PMU
+-------------------
+
+The route of commit 7eccd4a took the tap 0 leg ``clk_tap_0_b_net``, 139 um
+across ``u_pmu0`` in the estimate, round the PMU (265 um), because the
+PMU's view blocks M6 over its whole outline and M7 runs north-south
+(*Top routing*, section "The fabric half's arming"). From commit 5944e4e
+no branch or leg point gives a leg whose two L-shaped routes both run
+east-west across a block, where another point fits. Tap 0 now runs along
+the spine to (107.6, 139.1) um and down the west channel, in legs of 102
+to 104 um. The other taps and the PMU branches kept their lengths. Clock
+figures of the stage, before repair, are the same as before within
+0.4 ps (top registers 466.8 to 550.8 ps at SS, flat estimate 83.9 ps),
+because the estimate had already taken that leg as a straight wire. The
+tap alignment settled after 6 passes as before. The stage read setup
+-140.1 ps and hold -52.7 ps before repair, and setup -1.9 ps, hold
++10.0 ps (SS) and +9.9 ps (FF) after it, with 8,561 hold buffers (5.53% of
+the cell area). The global route shows the gain (*Top global route*,
+section "No leg across a PMU").

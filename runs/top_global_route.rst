@@ -591,3 +591,28 @@ With the clock nets routed alone, the top's registers read 460.9 to
 581.1 ps at SS (120.2 ps, against 84.3 ps on the clock-tree stage's
 estimate) and 281.6 to 382.6 ps at FF (101.0 ps). The PMU clock pins
 read 287.8 to 294.7 ps at SS.
+
+No leg across a PMU
+-------------------
+
+With tap 0 off ``u_pmu0`` (commit 5944e4e, *Top clock tree*, section "No
+leg across a PMU"), the clock routed alone reads:
+
+============================== ====================== ======================
+SS, clock routed alone         commit 5944e4e         commit 7eccd4a
+============================== ====================== ======================
+clk pin to PMU clock pins      287.8 to 294.7 ps      287.8 to 294.7 ps
+top registers                  462.4 to 539.5 ps      460.9 to 581.1 ps
+top registers' spread          77.2 ps                120.2 ps
+flat skew (estimate)           77.9 ps                120.2 ps
+flat skew at FF (estimate)     64.8 ps                101.0 ps
+============================== ====================== ======================
+
+The global route has no overflow (18.78% of the routing resources). The
+stage read setup -63.4 ps (TNS -959.7 ps) and hold -48.8 ps before its
+setup repair, and setup -14.1 ps (TNS -62.8 ps) and hold -35.7 ps after
+it (111 s of repair against 743 s), with 8,536 hold buffers. The worst
+setup endpoints are the switch's read counters
+(``u_switch/g_read[0].count[3]``, -14.1 ps) and ``scan_out[32]`` and
+``scan_out[34]`` (-10.4 and -7.9 ps); the worst hold is on token router
+scan inputs (-35.7 ps) and ``u_slice0``'s read data (-23.4 ps).

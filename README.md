@@ -37,8 +37,13 @@ all three and on the sixth routing's PMU views, with **SIGNOFF FAIL**
 that database. The layout with the first two changes (commit 85f9e1d,
 runs/top_routing.rst) was stopped in its route after the ECO. The top is
 being laid out again with all three by
-`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` from
-synthesis; no stage of that run is recorded yet. At commit 7eccd4a the
+`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`. A
+first pass (commit 7eccd4a) reached the ECO, where a flat read showed
+tap 0 of the clock tree routed round `u_pmu0` (skew 174.0 ps). With the
+tree's legs kept off the PMUs (commit 5944e4e) the global route has no
+overflow, setup -14.1 ps, hold -35.7 ps and a flat skew estimate of
+77.9 ps at SS (runs/top_global_route.rst); its detailed route, ECO,
+final database, sign-off and flat check have not run to the end. At commit 7eccd4a the
 top's lock, design, bench, coverage and mutants checks pass on the RTL
 (coverage 99.38% of lines and 99.42% of branches, mutants 93.3%).
 
@@ -119,11 +124,13 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top with the three RTL changes has no routed database yet. In its
-  clock-tree stage (runs/top_clock_tree.rst) the tap alignment settled
-  after 6 passes and the top's own registers spread over 84.3 ps at SS,
-  which is also the flat skew estimate; in two earlier runs the alignment
-  did not settle. The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
+- The top with the three RTL changes has no routed database yet. Its
+  clock-tree stage estimates the tree's wires as straight M6 runs; a leg
+  that must go round a PMU is now avoided but not estimated, and with
+  the clock routed alone the top's registers still spread over 77.2 ps at
+  SS against 83.9 ps estimated (runs/top_global_route.rst). The tap
+  alignment settled after 6 passes, where two earlier runs did not
+  settle. The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
   iteration with one worker busy; the cause has not been read, and the
   top's first route now stops before those iterations.
 - A core reset that comes while the crossing is still leaving an earlier
