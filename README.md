@@ -126,9 +126,10 @@ Open:
   `make signoff` from an empty build folder has run at these commits.
 - The top with the three RTL changes has no routed database yet. Its
   clock-tree stage estimates the tree's wires as straight M6 runs; a leg
-  that must go round a PMU is now avoided but not estimated, and with
-  the clock routed alone the top's registers still spread over 77.2 ps at
-  SS against 83.9 ps estimated (runs/top_global_route.rst). The tap
+  that must go round a PMU is now avoided but would not be estimated as
+  such. With the clock routed alone the top's registers spread over
+  77.2 ps at SS, against 83.9 ps estimated at the clock-tree stage
+  (runs/top_global_route.rst). The tap
   alignment settled after 6 passes, where two earlier runs did not
   settle. The detailed routes of earlier runs spent 23 to 31 minutes on each stubborn-tiles
   iteration with one worker busy; the cause has not been read, and the
