@@ -509,3 +509,12 @@ stage had estimated it as a straight wire on M6. The tree's branch and
 leg points now avoid a leg whose two L-shaped routes both run east-west
 across a block (flow/pmu_cluster/clock_trunk.tcl), and the top goes back
 to its clock-tree stage.
+
+No leg across a PMU
+-------------------
+
+The first route of commit 5944e4e (global route of *Top global route*,
+section "No leg across a PMU", 14 threads) ended iteration 0 with 51,782
+violations and iteration 1 with 11,453, at about the pace of the run
+above, and was stopped in iteration 2. No database of it was kept, so
+the route starts again from the global route.
