@@ -566,19 +566,39 @@ collide.
   is for an access carried out, and that the holds end within a bounded
   number of rounds of both clocks.
 
-=================== ===================================================== ======= ======
-run                 configuration                                         states  result
-=================== ===================================================== ======= ======
-buffers             B = 2, 2 vectors a pass, 4 passes, token paths 3       1467    pass
-                    deep, 2-bit pending-done count
-buffers_in_flight   B = 4, 4 vectors a pass (32 words), 8 passes, 12       251169  pass
-                    vectors in flight, 3-bit pending-done count
-read_pipe           2 lanes on 2 banks, D = 2, 2 credit-return and 2       4436    pass
-                    enable registers, 5 vectors, 2 route changes
-=================== ===================================================== ======= ======
+``make model`` runs sixteen configurations. The states are those of its
+run at commit 7eccd4a (4 threads, about 5 minutes, 219 s of them in
+``read_pipe_full_depth``). A ratio is the fewest ``clk`` periods that an
+``fclk`` period may span.
 
-The three runs take about 10 s. A copy of each model with a planted fault
-fails.
+================================= ============================================= ======= =================
+run                               configuration                                 states  result
+================================= ============================================= ======= =================
+buffers                           B = 2, 2 vectors a pass, 4 passes, token       1467    pass
+                                  paths 3 deep, 2-bit pending-done count
+buffers_in_flight                 B = 4, 4 vectors a pass, 8 passes, 12 vectors  251169  pass
+                                  in flight, 3-bit pending-done count
+read_pipe                         2 lanes on 2 banks, D = 2, merge register,     10046   pass
+                                  5 vectors, 2 route changes
+read_pipe_three_lanes             3 lanes, 8 patterns, drain 10 cycles           19187   pass
+read_pipe_eight_lanes             8 lanes on 1 bank, drain 15 cycles             9163    pass
+read_pipe_near                    no merge register, drain 8 cycles              8464    pass
+read_pipe_near_eight_lanes        8 lanes, no merge register, drain 14 cycles    7977    pass
+read_pipe_full_depth              D = 12, 13 vectors, 1 route change             586221  pass
+crossing_core_reset               one ``rst_n`` pulse, holds end in 20 rounds    38388   pass
+crossing_old_core_reset           the same without the armed registers           3680    fails as expected
+crossing_both_resets              one pulse of each reset, holds end in 21       791581  pass
+                                  rounds
+crossing_responses                one pulse of each, responses, ratio 3          308064  pass
+crossing_core_pulses              two ``rst_n`` pulses, ratio 3                  196246  pass
+crossing_fabric_pulses            two ``frst_n`` pulses, ratio 3                 9779    pass
+crossing_fabric_pulses_first_edge the same, arming at the first edge, ratio 4    4762    fails as expected
+crossing_fabric_pulses_ratio_2    two ``frst_n`` pulses, ratio 2                 5534    fails as expected
+================================= ============================================= ======= =================
+
+Every crossing run starts from an idle crossing. A run that must fail
+passes only when the verifier stops on the named assertion. The buffer
+and read-pipeline models have no planted-fault run in ``make model``.
 
 The crossing model holds every case below when each ``fclk`` period spans
 at least 3 ``clk`` periods. The interface limits ``fclk`` to a quarter of
