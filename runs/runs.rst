@@ -116,6 +116,8 @@ cluster, fabric arming 7eccd4a routed       \-         \-           \-       0  
 cluster, fabric arming 7eccd4a ECO          -12.6      -12.6        -57.5    0        284    Vt swaps; -92.9 before
 cluster, legs off PMUs 5944e4e clock tree   -1.9       -2.3         +9.9     \-       \-     8,561 hold buffers, 5.53%
 cluster, legs off PMUs 5944e4e global route -14.1      -62.8        -35.7    0        \-     after setup repair; -63.4 before
+cluster, legs off PMUs 5944e4e routed       \-         \-           \-       0        132    6 iterations, 1 h 33 min, 14 threads
+cluster, legs off PMUs 5944e4e ECO          +9.4       0.0          -46.2    0        132    Vt swaps; -139.1 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
