@@ -538,19 +538,21 @@ The stage took 1 h 33 min (peak 24.5 GB). The 132 left (45 end-of-line
 keep-out, 38 shorts, 29 metal spacing, 13 end-of-line spacing, 7 cut
 spacing) go to the ECO unrouted, against 284 in the run of commit 7eccd4a.
 
-The ECO stage read setup -139.1 ps (TNS -2,607.3 ps) and hold -49.9 ps on
-the extracted route. The worst paths were the configuration read chain
-from ``u_slice7`` through ``u_slice6`` and ``u_slice5`` to ``u_cfg_bus``:
-a NAND2x1 in ``u_slice6`` drives 36.1 fF at 475.8 ps slew, and the chain
-arrives 139.1 ps late. Two rounds moved 405 cells to SLVT (setup
--8.9 ps, then +9.4 ps), 677 slew drivers went to SLVT and 5,815 cells to
-RVT for hold (1,081 cells left on SLVT; 5 minutes). Setup ended at
-+9.4 ps, TNS 0. Hold stayed at -46.2 ps in func and -22.9 ps in shift,
-on ``u_slice0``'s read data registers and scan inputs of the token
-router, which the route after the ECO gives delay cells. That route
-planned 396 repeaters (on the configuration and read chains among
-others) and delay cells on 1,142 functional endpoints; the 21 given fewer
-than their miss needs are ``u_switch`` read data registers whose hold
-slack is already +3.8 to +7.7 ps, short only of the stage's 8 ps margin, and whose setup slack (79.7 to 117.8 ps) holds no whole delay cell at SS (115 ps a cell). No
-scan input needs a delay cell. The stage then destroyed the wires of all
-67,149 routed nets and routes every net again from its guides.
+The ECO stage read setup -139.1 ps (TNS -2,607.3 ps) and hold -49.9 ps
+on the extracted route. The worst paths were the configuration read
+chain from ``u_slice7`` through ``u_slice6`` and ``u_slice5`` to
+``u_cfg_bus``: a NAND2x1 in ``u_slice6`` drives 36.1 fF at 475.8 ps
+slew, and the chain arrives 139.1 ps late. Two rounds moved 405 cells to
+SLVT (setup -8.9 ps, then +9.4 ps), 677 slew drivers went to SLVT and
+5,815 cells to RVT for hold (1,081 cells left on SLVT; 5 minutes). Setup
+ended at +9.4 ps, TNS 0. Hold stayed at -46.2 ps in func and -22.9 ps in
+shift, on ``u_slice0``'s read data registers and scan inputs of the
+token router, which the route after the ECO gives delay cells. That
+route planned 396 repeaters (on the configuration and read chains among
+others) and delay cells on 1,142 functional endpoints; the 21 given
+fewer than their miss needs are ``u_switch`` read data registers whose
+hold slack is already +3.8 to +7.7 ps, short only of the stage's 8 ps
+margin, and whose setup slack (79.7 to 117.8 ps) holds no whole delay
+cell at SS (115 ps a cell). No scan input needs a delay cell. The stage
+then destroyed the wires of all 67,149 routed nets and routes every net
+again from its guides.
