@@ -556,3 +556,25 @@ margin, and whose setup slack (79.7 to 117.8 ps) holds no whole delay
 cell at SS (115 ps a cell). No scan input needs a delay cell. The stage
 then destroyed the wires of all 67,149 routed nets and routes every net
 again from its guides.
+
+========= =========== =========
+iteration violations  minutes
+========= =========== =========
+0         49,630      26.1
+1         9,891       27.1
+2         7,884       16.6
+3         766         9.9
+4         212         3.3
+5         137         1.9
+6         115         1.4
+7         82          1.3
+8         5           8.6
+========= =========== =========
+
+The route after the ECO took 1 h 36 min for its detailed route (peak
+28.3 GB), put 289 repeaters on routed detours and delay cells behind
+1,142 functional endpoints, and found no antenna violation. The 5 left
+are 3 M2 shorts and an M6 spacing in ``u_slice0``'s read chain at x =
+165.6 to 165.9 um, y = 146 to 147 um, and an M6 spacing of
+``wr_bus0_data[195]`` to a VSS strap at x = 101.0 um; the reroute of the
+next stage takes their nets.

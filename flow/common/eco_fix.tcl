@@ -251,6 +251,26 @@ proc eco_fix_clear_of_blocks {x y} {
     }
     return [list $x $y]
 }
+# A point off every row (in the L's notch, or in a channel's halo beside a
+# block) moves to the nearest point of the nearest row, less the cell's
+# width: a repeater halfway on the straight line from a driver to its
+# loads can fall in the L's notch, which has no row, or in a block's halo,
+# where the rows are cut.
+proc eco_fix_into_rows {x y width} {
+    global block
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x_max [expr {[$box xMax] - $width}]
+        set dx [expr {max([$box xMin] - $x, 0, $x - $x_max)}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        set distance [expr {$dx + $dy}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [expr {min(max($x, [$box xMin]), $x_max)}] [$box yMin]]
+        }
+    }
+    return [lrange $best 1 2]
+}
 set buffer_setup_margin 30.0
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set buffer_plans [eco_fix_buffer_nets]
@@ -320,7 +340,9 @@ if {[llength $nets] || [dict size $slew_swapped] || [dict size $buffer_plans]} {
             set x [expr {($x0 + $sx / [llength $loads]) / 2}]
             set y [expr {($y0 + $sy / [llength $loads]) / 2}]
             lassign [eco_fix_clear_of_blocks $x $y] x y
-            puts [format "eco fix: repeater halfway on %s (%s), %d inputs behind it" $name [$driver_master getName] [llength $loads]]
+            lassign [eco_fix_into_rows $x $y [$driver_master getWidth]] x y
+            puts [format "eco fix: repeater halfway on %s (%s) at %.1f %.1f um, %d inputs behind it" $name [$driver_master getName] \
+                [$block dbuToMicrons $x] [$block dbuToMicrons $y] [llength $loads]]
         } else {
             # A weak driver: a buffer beside it takes every load.
             set loads {}
@@ -366,7 +388,16 @@ if {[llength $nets] || [dict size $slew_swapped] || [dict size $buffer_plans]} {
                 $inst setPlacementStatus LOCKED
             }
         }
-        detailed_placement
+        # The level's search distance for the route after the ECO's
+        # legalizer (flow/pmu_cluster/level.tcl) holds here too: at
+        # commit 5944e4e the default search (500 sites, 100 rows) found no
+        # site for eco_slew_buffer_38 and _46 (BUFx16f repeaters, DPL-0036),
+        # twice, the second time with every repeater inside a row.
+        if {[info exists eco_displacement]} {
+            detailed_placement -max_displacement $eco_displacement
+        } else {
+            detailed_placement
+        }
         foreach item $kept {
             lassign $item inst status
             $inst setPlacementStatus $status
