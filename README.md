@@ -26,26 +26,25 @@ arms) in runs/pmu_cluster_final.png.*
 seventh routing (commit 297d805, built by `make pmu-gds pmu-views`, signed
 off with `signoff run signoff/pmu.toml --record`, runs/pmu_signoff.rst),
 and again with the same figures when rebuilt by `make` from an empty
-build folder on a new machine at commit 35f849f. The RTL is frozen at
-commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
-outlines). Three changes to the top's RTL followed it: the AHB slave's
-reset (commit e486324), the AHB crossing's reset handshake (commit
-6850c27) and the crossing's fabric half arming one edge later (commit
-7eccd4a). The top was last signed off at commit bee7057, before
-all three and on the sixth routing's PMU views, with **SIGNOFF FAIL**
-(runs/top_signoff.rst, third whole run), and its figures below are of
-that database. The layout with the first two changes (commit 85f9e1d,
-runs/top_routing.rst) was stopped in its route after the ECO. The top is
-being laid out again with all three by
-`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`. A
-first pass (commit 7eccd4a) reached the ECO, where a flat read showed
-tap 0 of the clock tree routed round `u_pmu0` (skew 174.0 ps). With the
-tree's legs kept off the PMUs (commit 5944e4e) the global route has no
-overflow, setup -14.1 ps, hold -35.7 ps and a flat skew estimate of
-77.9 ps at SS (runs/top_global_route.rst); its detailed route, ECO,
-final database, sign-off and flat check have not run to the end. At commit 7eccd4a the
-top's lock, design, bench, coverage and mutants checks pass on the RTL
+build folder on a new machine at commit 35f849f. The PMU's RTL is frozen
+at commit b2b38c9 (doc/specification.rst, RTL freeze, with the measured
+outlines); the top's RTL last changed at commit 7eccd4a, where the top's
+lock, design, bench, coverage and mutants checks pass on the RTL
 (coverage 99.38% of lines and 99.42% of branches, mutants 93.3%).
+
+The top of that RTL is being laid out by
+`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`
+(flow of commit 791a82c). Its global route has no overflow, setup
+-14.1 ps, hold -35.7 ps and a flat skew estimate of 77.9 ps at SS
+(runs/top_global_route.rst). After the first route (132 router
+violations) the ECO reached setup +9.4 ps with hold -46.2 ps in func,
+and the route after the ECO, with 289 repeaters and delay cells behind
+1,142 endpoints, left 5 router violations (runs/top_routing.rst). The
+slew repair after it, the final database, its sign-off and the flat
+check have not run to the end. The last signed-off top is of commit
+bee7057, on an older RTL and the sixth routing's PMU views, with
+**SIGNOFF FAIL** (runs/top_signoff.rst, third whole run), and the top's
+figures below are of that database.
 
 PMU: 28 checks pass; setup +10.4 ps, hold +3.1 ps. Its clock tree is
 balanced in the clock-tree stage (runs/pmu_clock_tree.rst): the clock
@@ -124,7 +123,7 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top with the three RTL changes has no routed database yet. Its
+- The top of the current RTL has no final database yet. Its
   clock-tree stage estimates the tree's wires as straight M6 runs; a leg
   that must go round a PMU is now avoided but would not be estimated as
   such. With the clock routed alone the top's registers spread over
