@@ -191,7 +191,7 @@ $(CLUSTER_BUILD)/9_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
 # above. A session of its own first extracts the route.
 $(CLUSTER_BUILD)/stamps/eco_fix: $(CLUSTER_BUILD)/9_eco_route.odb cluster-force
 	$(call cluster_stamp,$(filter-out cluster-force,$^) $(CLUSTER_BUILD)/eco_route_drc.rpt $(CLUSTER_REPAIR_BACK) \
-		$(CLUSTER_ROOT)/flow/common/eco_fix.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
+		$(CLUSTER_ROOT)/flow/common/eco_fix.tcl $(CLUSTER_FLOW)/eco_fix.tcl $(CLUSTER_ROOT)/flow/common/route_attempts.sh \
 		$(CLUSTER_ROOT)/flow/common/route_pins.tcl $(CLUSTER_ROOT)/flow/common/reroute.tcl)
 
 $(CLUSTER_BUILD)/9_fix.odb: $(CLUSTER_BUILD)/stamps/eco_fix

@@ -1,4 +1,14 @@
 source flow/common/reroute.tcl
+# Settings of a level that only this stage reads.
+# - eco_fix_route_all: every routed signal net loses its wires while the
+#   incremental global route is listening, gets new guides, and is routed
+#   again, not only the nets that this stage changes.
+if {[file exists flow/$::env(FLOW_LEVEL)/eco_fix.tcl]} {
+    source flow/$::env(FLOW_LEVEL)/eco_fix.tcl
+}
+if {![info exists eco_fix_route_all]} {
+    set eco_fix_route_all 0
+}
 
 # ROUTING VIOLATIONS AFTER THE ECO
 # The route after the ECO (flow/common/eco_route.tcl) stops after
@@ -402,6 +412,15 @@ if {[llength $nets] || [dict size $slew_swapped] || [dict size $buffer_plans]} {
             lassign $item inst status
             $inst setPlacementStatus $status
         }
+    }
+    if {$eco_fix_route_all} {
+        set nets {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                lappend nets $net
+            }
+        }
+        puts "eco fix: every routed net routed again"
     }
     puts "eco fix: [llength $nets] nets routed again"
     reroute_end $nets $build/eco_fix_drc.rpt $build/eco_fix_antenna.rpt [reroute_fillers {L SL R}]
