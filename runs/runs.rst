@@ -118,6 +118,7 @@ cluster, legs off PMUs 5944e4e clock tree   -1.9       -2.3         +9.9     \- 
 cluster, legs off PMUs 5944e4e global route -14.1      -62.8        -35.7    0        \-     after setup repair; -63.4 before
 cluster, legs off PMUs 5944e4e routed       \-         \-           \-       0        132    6 iterations, 1 h 33 min, 14 threads
 cluster, legs off PMUs 5944e4e ECO          +9.4       0.0          -46.2    0        132    Vt swaps; -139.1 before
+cluster, legs off PMUs 5944e4e ECO route    -9.1       -9.5         -0.4     0        5      9 iterations, 1 h 36 min; flat SS -23.9 / -12.6, skew 114.1
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

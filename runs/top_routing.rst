@@ -578,3 +578,53 @@ are 3 M2 shorts and an M6 spacing in ``u_slice0``'s read chain at x =
 165.6 to 165.9 um, y = 146 to 147 um, and an M6 spacing of
 ``wr_bus0_data[195]`` to a VSS strap at x = 101.0 um; the reroute of the
 next stage takes their nets.
+
+The flow's report on the extracted route after the ECO (the slew repair's
+first session, PMUs as their views): setup -9.1 ps (TNS -9.5 ps) on
+``scan_out[32]``, whose path leaves ``u_pmu4/scan_out[0]`` at 741.5 ps
+and reaches the port through seven LVT BUFx12 and BUFx16f repeaters;
+hold -0.4 ps; 9,740 hold buffers, 6.5% of the top's cell area.
+
+The slew repair after the ECO (flow/common/eco_fix.tcl) moved 749 drivers
+to stronger twins in three rounds, left 61 pins over its 280 ps target
+behind drivers with no twin, and planned 49 buffers: 28 BUFx16f repeaters
+halfway to the loads of long wire-buffer nets and 21 BUFx4f beside weak
+drivers of ``u_slice2``'s merge data. The legalizer then found no site for
+two of the repeaters (eco_slew_buffer_38 and _46, DPL-0036) within its
+default search of 500 sites and 100 rows, and the stage stopped. It
+stopped so again with every repeater moved inside a row first. With the
+level's search distance of the route after the ECO (100 by 50 um, commit
+791a82c) every cell was placed, and the stage routed 1,988 nets again
+with the rest of the routing in place: 9,346 violations after iteration 0
+(22 minutes), then DRT-1231 in iteration 1 on ``u_slice3/rd_data[246]``
+SE, a pin of a scan enable net that the stage had not touched, with 17
+swapped cells within 6 um of the flop. The second attempt, with that net
+routed again, was stopped by hand in its iteration 0. Since commit a49c2c8
+the top's slew repair routes every net again (flow/pmu_cluster/eco_fix.tcl),
+as the route after the ECO does; that stage has not run yet.
+
+Flat timing of the route after the ECO, outside make: scripts/flat_timing.tcl
+on 9_eco_route.odb's netlist and the slew repair's extraction of it
+(eco_fix_start.spef), joined at the PMU pins with the PMU's final
+parasitics (4,936 nets), four sessions:
+
+=========================== ============ ============
+func                        SS           FF
+=========================== ============ ============
+setup WNS                   -23.9 ps     +235.0 ps
+hold WNS                    -12.6 ps     +1.8 ps
+insertion                   486.9-601.0  300.7-386.1
+skew                        114.1 ps     85.4 ps
+PMU clock pins              302.5-337.2  196.3-222.5
+PMU latency                 184.3-242.5  112.2-156.7
+hold buffers (top, flat)    6.5%, 4.9%   6.5%, 4.9%
+=========================== ============ ============
+
+The latest sink is ``u_cfg_bus/pmu_cfg_valid[2]`` (601.0 ps at SS) on tap
+5, whose legs ``clk_tap_5_a`` to ``clk_tap_5_a1`` and on to
+``clk_tap_5_b`` read 33.9 and 35.5 ps of wire delay at 115.6 and 124.7 ps
+slew. With the clock routed alone at the global route the PMU clock pins
+read 287.8 to 294.7 ps and the flat estimate 77.9 ps at SS (*Top global
+route*, section "No leg across a PMU"); the route after the ECO routes the
+clock nets again with every other net, from their guides, and the PMU pins
+read 15 to 43 ps later. Not yet read: which legs grew and why.

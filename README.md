@@ -34,14 +34,20 @@ lock, design, bench, coverage and mutants checks pass on the RTL
 
 The top of that RTL is being laid out by
 `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`
-(flow of commit 791a82c). Its global route has no overflow, setup
+(flow of commit a49c2c8). Its global route has no overflow, setup
 -14.1 ps, hold -35.7 ps and a flat skew estimate of 77.9 ps at SS
 (runs/top_global_route.rst). After the first route (132 router
 violations) the ECO reached setup +9.4 ps with hold -46.2 ps in func,
 and the route after the ECO, with 289 repeaters and delay cells behind
-1,142 endpoints, left 5 router violations (runs/top_routing.rst). The
-slew repair after it, the final database, its sign-off and the flat
-check have not run to the end. The last signed-off top is of commit
+1,142 endpoints, left 5 router violations, setup -9.1 ps and hold
+-0.4 ps at the top, and 9,740 hold buffers (6.5% of the top's cell area,
+4.9% flat). Flat timing of that route, read outside make, gives at SS
+setup -23.9 ps, hold -12.6 ps, skew 114.1 ps, insertion up to 601.0 ps
+and PMU clock pins at 302.5 to 337.2 ps (runs/top_routing.rst, section
+"No leg across a PMU"). The slew repair after it stopped twice in this
+build (legalization, then DRT-1231 in its incremental reroute) and now
+routes every net again; it, the final database, its sign-off and the
+make flat check have not run to the end. The last signed-off top is of commit
 bee7057, on an older RTL and the sixth routing's PMU views, with
 **SIGNOFF FAIL** (runs/top_signoff.rst, third whole run), and the top's
 figures below are of that database.
@@ -123,7 +129,13 @@ Open:
   miss by up to 8.0 ps at SS (`scan_out[38]`, `u_pmu4` `wr_data_q[87]/SI`).
 - The parts of `make signoff` ran as separate commands; no single
   `make signoff` from an empty build folder has run at these commits.
-- The top of the current RTL has no final database yet. Its
+- The top of the current RTL has no final database yet. On its route
+  after the ECO the clock reaches the PMU pins 15 to 43 ps later than
+  with the clock routed alone at the global route, the flat skew is
+  114.1 ps at SS and the latest sink (`u_cfg_bus`, tap 5) is at 601.0 ps;
+  which legs grew has not been read. `scan_out[32]` misses setup by
+  9.1 ps at the top through seven LVT repeaters from `u_pmu4`, and no
+  stage after the route after the ECO repairs setup. Its
   clock-tree stage estimates the tree's wires as straight M6 runs; a leg
   that must go round a PMU is now avoided but would not be estimated as
   such. With the clock routed alone the top's registers spread over
