@@ -627,4 +627,12 @@ slew. With the clock routed alone at the global route the PMU clock pins
 read 287.8 to 294.7 ps and the flat estimate 77.9 ps at SS (*Top global
 route*, section "No leg across a PMU"); the route after the ECO routes the
 clock nets again with every other net, from their guides, and the PMU pins
-read 15 to 43 ps later. Not yet read: which legs grew and why.
+read 15 to 43 ps later. The same clock paths timed on the first route
+(9_eco.odb with its extraction, a probe outside make) reach six of the
+eight PMU pins 0.9 to 27.9 ps later than on the route after the ECO and
+two 2.6 and 14.4 ps earlier (``u_pmu6``: legs ``a1`` and ``b1`` 3.0 and
+5.9 ps more wire delay), and ``clk_tap_5_a1`` read 46.0 ps of wire delay
+there against 37.6 ps. So the growth over the global route's figures
+comes with the detailed route of the legs, not with the route after the
+ECO. Not yet read: the legs' routed lengths and layers against their
+guides.

@@ -132,8 +132,9 @@ Open:
 - The top of the current RTL has no final database yet. On its route
   after the ECO the clock reaches the PMU pins 15 to 43 ps later than
   with the clock routed alone at the global route, the flat skew is
-  114.1 ps at SS and the latest sink (`u_cfg_bus`, tap 5) is at 601.0 ps;
-  which legs grew has not been read. `scan_out[32]` misses setup by
+  114.1 ps at SS and the latest sink (`u_cfg_bus`, tap 5) is at 601.0 ps.
+  The first route's clock reads no earlier, so the legs grow in the
+  detailed route itself; their routed lengths have not been read. `scan_out[32]` misses setup by
   9.1 ps at the top through seven LVT repeaters from `u_pmu4`, and no
   stage after the route after the ECO repairs setup. Its
   clock-tree stage estimates the tree's wires as straight M6 runs; a leg
