@@ -95,7 +95,7 @@ lists the runs.
 | top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 486.5 to 590.6 ps at SS (commit bee7057); PMU pins 301.2 to 332.6 ps at SS in flat timing (open) | runs/top_signoff.rst |
 | top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
 | flat skew at most 100 ps | 104.1 ps at SS and 84.9 ps at FF (commit bee7057, boundary nets joined; open) | runs/top_signoff.rst |
-| hold buffers under 10% of cell area | not yet measured on a routed top with the specification's rule, which counts the `holdN` buffers and the `hold_hop_N` delay cells (open) | runs/top_signoff.rst |
+| hold buffers under 10% of cell area | 6.5% of the top's cell area, 4.9% flat, counting the `holdN` buffers and the `hold_hop_N` delay cells, on the route after the ECO of the current top (flat timing read outside make); no final database yet (open) | runs/top_routing.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 13 x 940 and 2 x 941 (clk) and 1 x 99 (fclk) at the top (commit 7eccd4a, placed) | scripts/check_floorplan.tcl, `make check-scan-shift-placed` |
 | SLVT at most 32% of cells | PMU 0.41%, top 1.67%, flat 0.64% (commit bee7057) | scripts/utilization.tcl, runs/top_signoff.rst |
