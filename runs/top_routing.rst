@@ -634,5 +634,10 @@ two 2.6 and 14.4 ps earlier (``u_pmu6``: legs ``a1`` and ``b1`` 3.0 and
 5.9 ps more wire delay), and ``clk_tap_5_a1`` read 46.0 ps of wire delay
 there against 37.6 ps. So the growth over the global route's figures
 comes with the detailed route of the legs, not with the route after the
-ECO. Not yet read: the legs' routed lengths and layers against their
-guides.
+ECO. The routed DEF of the route after the ECO (a probe outside make)
+puts each of the 40 PMU legs within 0 to 10% of the straight distance
+from its driver to its load (68.3 to 100.7 um straight), and the five
+tap 5 legs within 6% (up to 128.7 um), mostly on M6 and M7. The legs do
+not detour, so the difference from the global route's figures lies in
+the parasitics: the global route's estimate of those wires against the
+extraction. That comparison leg by leg has not been made.
