@@ -639,5 +639,24 @@ puts each of the 40 PMU legs within 0 to 10% of the straight distance
 from its driver to its load (68.3 to 100.7 um straight), and the five
 tap 5 legs within 6% (up to 128.7 um), mostly on M6 and M7. The legs do
 not detour, so the difference from the global route's figures lies in
-the parasitics: the global route's estimate of those wires against the
-extraction. That comparison leg by leg has not been made.
+the parasitics. The same paths timed on 7_grt.odb with the global route's
+estimate (``estimate_parasitics -global_routing``, a probe outside make)
+against the route after the ECO with its extraction, wire delay at the
+leg's load at SS:
+
+======================= ================ ===============
+leg                     global route     extracted
+======================= ================ ===============
+``clk_tap_5_a1``        19.6 ps          37.6 ps
+``clk_tap_5_b``         19.7 ps          39.2 ps
+``clk_u_pmu6_a1``       10.0 ps          24.8 ps
+``clk_u_pmu2_b1``       13.0 ps          19.6 ps
+``clk_u_pmu4_b1``       10.5 ps          19.6 ps
+``clk_root``            19.4 ps          14.3 ps
+======================= ================ ===============
+
+Most legs read 1.4 to 2.5 times their estimate once extracted, at about
+the same length. The PMU clock pins then read 1.4 to 27.7 ps later than
+on the global route (``u_pmu2`` the most), and the configuration bus's
+flop on tap 5 61.0 ps later. The clock-tree stage and the global route
+balance the tree on that estimate.

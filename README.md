@@ -134,9 +134,10 @@ Open:
   with the clock routed alone at the global route, the flat skew is
   114.1 ps at SS and the latest sink (`u_cfg_bus`, tap 5) is at 601.0 ps.
   The first route's clock reads no earlier, and the routed legs run
-  within 10% of their straight length on M6 and M7, so the difference
-  from the global route's figures lies in its parasitic estimate of
-  those wires against the extraction, not yet compared leg by leg. `scan_out[32]` misses setup by
+  within 10% of their straight length on M6 and M7. Their extracted
+  wire delay is 1.4 to 2.5 times the global route's estimate (tap 5:
+  19.6 against 37.6 ps on a 129 um leg), and the tree is balanced on that
+  estimate (runs/top_routing.rst). `scan_out[32]` misses setup by
   9.1 ps at the top through seven LVT repeaters from `u_pmu4`, and no
   stage after the route after the ECO repairs setup. Its
   clock-tree stage estimates the tree's wires as straight M6 runs; a leg
