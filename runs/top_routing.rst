@@ -656,7 +656,7 @@ leg                     global route     extracted
 ======================= ================ ===============
 
 Most legs read 1.4 to 2.5 times their estimate once extracted, at about
-the same length. The PMU clock pins then read 1.4 to 27.7 ps later than
-on the global route (``u_pmu2`` the most), and the configuration bus's
-flop on tap 5 61.0 ps later. The clock-tree stage and the global route
-balance the tree on that estimate.
+the same length. The PMU clock pins then read from 3.9 ps earlier to
+27.7 ps later than on the global route (``u_pmu2`` the most), and the
+configuration bus's flop on tap 5 61.0 ps later. The clock-tree stage
+and the global route balance the tree on that estimate.
