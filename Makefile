@@ -57,7 +57,10 @@ probe-clock-extracted:
 		-log $(CLUSTER_BUILD)/logs/probe_clock_extracted.log $(CLUSTER_ROOT)/scripts/clock_extracted_probe.tcl
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff ci-flow
+# The four-state check reads the RTL alone: sign-off's bench runs in two
+# states, where an output that nothing drives reads 0, so a lost tie-off of
+# an output (the cluster's scan_out[79:64]) shows only there.
+ci: ci-signoff ci-flow check-four-state check-four-state-selftest
 
 # The reports stay out of build/ci/pmu_cluster, where ci-flow builds the top's
 # floorplan at the same time, because signoff refuses an --out that holds
@@ -98,13 +101,22 @@ check-selftest: build/pmu/5_place.odb
 
 # SIGN-OFF
 # Both levels to GDS, the whole sign-off of the PMU and then of the top, in
-# every mode, and the project's own checks. Every part runs, and the target
-# fails if any of them failed. Both runs write their figures to
-# runs/signoff.csv (--record).
-signoff: pmu-gds pmu-views top-gds
+# every mode, and the project's own checks. The PMU is signed off once its
+# GDS and views are built, whether or not the top's layout then finishes.
+# Every part runs, and the target fails if any of them failed. Both sign-off
+# runs write their figures to runs/signoff.csv (--record).
+signoff:
 	@status=0; \
-	signoff run signoff/pmu.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/pmu_cluster.toml -j $(THREADS) --record || status=1; \
+	if $(MAKE) pmu-gds pmu-views; then \
+		signoff run signoff/pmu.toml -j $(THREADS) --record || status=1; \
+	else \
+		echo "signoff: the PMU's GDS or views did not build; its sign-off did not run"; status=1; \
+	fi; \
+	if $(MAKE) top-gds; then \
+		signoff run signoff/pmu_cluster.toml -j $(THREADS) --record || status=1; \
+	else \
+		echo "signoff: the top's GDS did not build; its sign-off did not run"; status=1; \
+	fi; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -158,9 +158,14 @@ check-scan-shift-selftest:
 		scripts/scan_shift.sh pmu > $(CHECKS_SELFTEST)/scan.log 2>&1
 	grep -Eq "^FAIL chain3: expected after [0-9]+ cycles .*, came out after [0-9]+ cycles" $(CHECKS_SELFTEST)/scan.log
 
-# An unknown forced onto tok_out_valid after reset.
+# An unknown forced onto tok_out_valid after reset, and the top's own scan
+# outputs left undriven.
 check-four-state-selftest:
 	@mkdir -p $(CHECKS_SELFTEST)
 	! XPROP_BUILD=$(CHECKS_SELFTEST)/xprop scripts/four_state.sh tests/cases/xprop_forced_x.v \
 		> $(CHECKS_SELFTEST)/four_state.log 2>&1
 	grep -q "^FAIL tok_out_valid: unknown" $(CHECKS_SELFTEST)/four_state.log
+	! XPROP_BUILD=$(CHECKS_SELFTEST)/xprop_float scripts/four_state.sh tests/cases/xprop_scan_out_float.v \
+		> $(CHECKS_SELFTEST)/four_state_float.log 2>&1
+	grep -q "^FAIL scan_out: unknown" $(CHECKS_SELFTEST)/four_state_float.log
+	grep -q "^FOUR STATE FAIL: 1 of " $(CHECKS_SELFTEST)/four_state_float.log

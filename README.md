@@ -167,6 +167,12 @@ Open:
   at least 3 `clk` periods it explored 75 million states in 38 minutes on
   two threads, found no error and was stopped with 24 million still
   queued.
+- Sign-off's bench, gate simulation and mutant runs simulate in two
+  states, where an output that nothing drives reads 0, so they cannot see
+  a lost tie-off of an output such as the top's `scan_out[79:64]`. Only
+  the project's four-state check of the RTL (Icarus Verilog, in `make
+  ci`) reports it, and it checks the control outputs and `scan_out` for
+  50 cycles after reset with every input idle, not the data outputs.
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
@@ -198,7 +204,7 @@ stream ports' slack at sign-off (runs/top_signoff.rst).
 ## Tools
 
 The build needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform
-(`FLOW_HOME`), Yosys, Verilator, KLayout, `jq`, and the `signoff` command,
+(`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, `jq`, and the `signoff` command,
 which is the project's sign-off. `make model` needs rumur from Debian's
 packages, and `make prove-wr-fifo-discard` needs SymbiYosys (`sby`) with
 yosys-smtbmc, yosys-abc and yices.
@@ -207,12 +213,12 @@ yosys-smtbmc, yosys-abc and yices.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench,mutants,coverage` at both levels (reports under build/ci/signoff, or `CI_SIGNOFF_OUT=DIR`), the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, and `signoff run --early` at both levels |
+| `make ci` | what CI runs (the test command): `signoff run --only lock,design,bench,mutants,coverage` at both levels (reports under build/ci/signoff, or `CI_SIGNOFF_OUT=DIR`), the partition flow through placement, the floorplan and scan check and its failing case, views of the partition, the top's floorplan and its check, `signoff run --early` at both levels, and the four-state check of the RTL with its two failing cases |
 | `make pmu-gds`, `make top-gds` | one level to GDS, stage by stage under build/ (placement, clock tree with the top's scan chains ordered on it, global route with the top's clock routed first, detailed route, reroute of the router's last violations in the PMU (the top's first route stops after iteration 5 and goes to the repair as it is), repair on the routed block by cell swaps, repair that routes again with repeaters and scan-hop delay cells (every net of the top), at the top a slew repair by stronger twins, buffers and repeaters with a reroute of their nets and of that route's last violations, then one more reroute of the violations left, extraction) |
 | `make pmu-views` | the PMU's LEF and its SS, TT and FF Liberty views, one corner per session |
 | `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds` | the top built on the PMU's trial views (from its global route, `make pmu-trial-views`) while the PMU is routed, and repaired after its route on the PMU's final views |
 | `make PMU_VIEWS=DIR top-gds` | the top on the PMU views in DIR (pmu.lef, pmu_ss.lib, pmu_tt.lib, pmu_ff.lib, final.gds), for instance a kept copy of an earlier routing's; `signoff run signoff/pmu_cluster.toml -D views=DIR` reads the same |
-| `make signoff` | both levels to GDS, `signoff run` on signoff/pmu.toml and then signoff/pmu_cluster.toml, and every one of the project's own checks (`make -k checks`) |
+| `make signoff` | the PMU to GDS and views and `signoff run` on signoff/pmu.toml, then the top to GDS and `signoff run` on signoff/pmu_cluster.toml, and every one of the project's own checks (`make -k checks`); each part runs whether or not an earlier one failed, and the target fails if any did |
 | `make handoff` | from each level's final database, without rerunning a flow stage: GDS, LEF abstract (the notch obstructed on every routing layer), Liberty at SS, TT and FF (one corner per session, no drivers), netlist, SPEF and the SDC of both modes, under build/handoff with a MANIFEST of files, commit and source databases |
 | `make handoff-check`, `make handoff-selftest` | read-backs of the hand-off views (LEF and Liberty on a wrapper, netlist and SPEF with each mode's SDC, GDS against the LEF's outline and pins), and each on a broken copy |
 | `make flat-report` | the four flat timing sessions collated in build/scripts/flat_report.txt: setup and hold at SS and FF in both modes, insertion and skew from the clk pin, hold-buffer shares and the PMU clock latency at each of the eight placements |
