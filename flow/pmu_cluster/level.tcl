@@ -197,12 +197,46 @@ proc grt_before_write {} {
 # route, which may end congested, and then every net is routed again with
 # the overflow iterations, which stop the stage if they cannot clear it. The
 # stage's own legalization that follows then has nothing left to move.
+#
+# A buffer of the repair may land inside a spine slice's fenced strip
+# (flow/pmu_cluster/place.tcl), whose sites only the slice's own cells may
+# take, up to 30 um from the nearest site outside it. The legalizer's default
+# search reaches 500 sites and 100 rows (27 um each way), and a cell that it
+# cannot place stops the stage, so it looks as far as in the route after the
+# ECO (eco_displacement below). grt_repair.txt lists each cell that it moved
+# more than 10 um.
 proc grt_repair {} {
-    global build
+    global build eco_displacement
     set start [clock seconds]
     global_route -start_incremental
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp
-    detailed_placement
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend before [list $inst {*}[$inst getLocation]]
+        }
+    }
+    detailed_placement -max_displacement $eco_displacement
+    set far {}
+    foreach item $before {
+        lassign $item inst x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [$block dbuToMicrons [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+        if {$distance > 10.0} {
+            set group [$inst getGroup]
+            lappend far [format "  %s (%s, %s): from (%.3f, %.3f) to (%.3f, %.3f) um, %.3f um" \
+                [$inst getName] [[$inst getMaster] getName] [expr {$group eq "NULL" ? "no fence" : "fence [$group getName]"}] \
+                [$block dbuToMicrons $x] [$block dbuToMicrons $y] \
+                [$block dbuToMicrons $new_x] [$block dbuToMicrons $new_y] $distance]
+        }
+    }
+    set file [open $build/grt_repair.txt w]
+    puts $file "setup repair: [llength $before] placed cells legalized, [llength $far] moved more than 10 um"
+    foreach line $far {
+        puts $file $line
+    }
+    close $file
     global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
     puts "setup repair: [expr {[clock seconds] - $start}] s, every net routed again after it"
