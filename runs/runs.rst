@@ -126,6 +126,10 @@ cluster, leg spacing   035efdc clock tree   -1.9       -2.3         +9.9     \- 
 cluster, leg spacing   035efdc global route -102.5     -843.5       -66.0    0        \-     after setup repair; -133.8 before
 cluster, leg spacing   035efdc routed       \-         \-           \-       0        48     6 iterations, 2 h 23 min, 14 threads
 cluster, leg spacing   035efdc ECO          +1.3       0.0          -45.5    0        48     Vt swaps; -157.9 before
+cluster, legs by dir.  c047485 placement    -16.0      -39.2        -36.5    \-       \-     L outline; PMU trial views
+cluster, legs by dir.  c047485 clock tree   -10.0      -10.2        +9.6     \-       \-     7,197 hold buffers, 4.72%
+cluster, legs by dir.  c047485 global route \-         \-           \-       \-       \-     stopped: DPL-0036 in the repair's legalization
+cluster, legs by dir.  dc09481 global route -107.6     -3,157.8     -64.4    0        \-     same clock tree, outside make; -96.8 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -655,3 +655,35 @@ cells against a clock that is not laid out. With the rule each leg needs
 the room of three M6 tracks in the full route, where the spine's buses
 also run. Which legs moved in the full route has not been traced. The
 detailed route and its extraction decide.
+
+A repair buffer in a slice's strip
+----------------------------------
+
+The stage's setup repair puts its buffers on their nets' routes. On the
+clock tree of commit c047485 (PMU trial views), built by make from an
+empty folder in 35 minutes at 8 threads, one of them,
+``rebuffer44991`` (BUFx6f), stood at (552.6, 139.9) um, inside the
+fenced strip of ``u_slice3`` (y 137.7 to 167.9 um), whose sites only
+the slice's own cells may take. The nearest free site outside the strip
+lay 28.7 um away, beyond the legalizer's default search of 500 sites and
+100 rows (27 um each way): the legalization stopped the stage with
+DPL-0036 (one diamond-move and one rip-up failure), as ``make signoff``
+did on the final views. From commit dc09481 the repair's
+legalization searches up to 100 um in x and 50 um in y, as the route
+after the ECO does, and writes grt_repair.txt. Run outside make on the
+same clock tree, the stage then read:
+
+=============================== ==========================================
+global route, SS and FF, func   commit c047485 clock tree, fixed stage
+=============================== ==========================================
+setup before repair             -96.8 ps (TNS -5,257.1 ps)
+setup after repair              -107.6 ps (TNS -3,157.8 ps)
+hold                            -64.2 ps before, -64.4 ps after
+hold buffers                    7,147 (4.7% of cell area)
+cells moved over 10 um          1 (``rebuffer44991``, 28.7 um north)
+overflow                        none (19.07% of the resources)
+=============================== ==========================================
+
+The clock routed alone reads 290.8 to 294.5 ps at the PMU pins and
+104.0 ps of flat skew at SS on these estimates.
+
