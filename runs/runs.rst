@@ -101,6 +101,8 @@ pmu, new machine       35f849f final        +10.4      0            +3.1     0  
 pmu, new machine       35f849f sign-off     +10.4      0            +3.1     0        0      SIGNOFF PASS, 28 checks
 pmu, new machine       035efdc final        +10.4      0            +3.1     0        0      by make from an empty build folder
 pmu, new machine       035efdc sign-off     +10.4      0            +3.1     0        0      SIGNOFF PASS, 28 checks
+pmu, new machine       d4d18ed final        +10.4      0            +3.1     0        0      by make from an empty build folder
+pmu, new machine       d4d18ed sign-off     +10.4      0            +3.1     0        0      SIGNOFF PASS, 28 checks (make signoff)
 cluster, AHB mend      6200b35 placement    -19.8      -50.5        -36.3    \-       \-     L 65.2%; PMU trial views
 cluster, AHB mend      6200b35 clock tree   -4.3       -5.9         +9.1     \-       \-     8,799 hold buffers, 5.67%
 cluster, AHB mend      6200b35 global route -34.1      -48.1        -34.7    0        \-     after setup repair; -56.6 before
@@ -130,6 +132,9 @@ cluster, legs by dir.  c047485 placement    -16.0      -39.2        -36.5    \- 
 cluster, legs by dir.  c047485 clock tree   -10.0      -10.2        +9.6     \-       \-     7,197 hold buffers, 4.72%
 cluster, legs by dir.  c047485 global route \-         \-           \-       \-       \-     stopped: DPL-0036 in the repair's legalization
 cluster, legs by dir.  dc09481 global route -107.6     -3,157.8     -64.4    0        \-     same clock tree, outside make; -96.8 before
+cluster, make signoff  d4d18ed placement    -13.6      -25.8        -27.9    \-       \-     L outline; PMU final views
+cluster, make signoff  d4d18ed clock tree   -6.3       -25.4        +9.7     \-       \-     7,900 hold buffers, 5.15%
+cluster, make signoff  d4d18ed global route -76.7      -1,478.8     -56.0    0        \-     after setup repair; -85.3 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -687,3 +687,16 @@ overflow                        none (19.07% of the resources)
 The clock routed alone reads 290.8 to 294.5 ps at the PMU pins and
 104.0 ps of flat skew at SS on these estimates.
 
+``make signoff`` at commit d4d18ed, from an empty build folder, built
+the top on the PMU's final views through this stage. Its setup repair
+left five cells that the legalization moved more than 10 um, all
+buffers of the repair in the strips of ``u_slice2`` and ``u_slice3``:
+``rebuffer45768`` 34.2 um and ``rebuffer45773`` 28.1 um, both beyond
+the default search, and three others 10.3 to 11.0 um. The stage read
+setup -85.3 ps (TNS -1,621.6 ps) and hold -62.4 ps before its repair,
+and setup -76.7 ps (TNS -1,478.8 ps) and hold -56.0 ps after it, with
+7,884 hold buffers (5.1% of cell area) and no overflow (19.15% of the
+resources). The clock routed alone reads 289.8 to 293.5 ps at the PMU
+pins and 108.8 ps of flat skew at SS (67.1 ps at FF) on the global
+route's estimates.
+
