@@ -135,6 +135,8 @@ cluster, legs by dir.  dc09481 global route -107.6     -3,157.8     -64.4    0  
 cluster, make signoff  d4d18ed placement    -13.6      -25.8        -27.9    \-       \-     L outline; PMU final views
 cluster, make signoff  d4d18ed clock tree   -6.3       -25.4        +9.7     \-       \-     7,900 hold buffers, 5.15%
 cluster, make signoff  d4d18ed global route -76.7      -1,478.8     -56.0    0        \-     after setup repair; -85.3 before
+cluster, make signoff  d4d18ed routed       \-         \-           \-       0        34     6 iterations, 1 h 28 min, 14 threads
+cluster, make signoff  d4d18ed ECO          -28.5      -49.4        -33.1    0        34     Vt swaps; -122.0 before
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -788,7 +788,7 @@ pin), 350 um in all between buffer centres for every branch (354 um for
 SDC's derate) the branches' wire and cell delays after the root are:
 
 ======= ============ =================== =============================== ==========
-PMU     pin arrival  wire after root     wire per leg, a to c and pin   cells
+PMU     pin arrival  wire after root     wire per leg, a to c and pin    cells
 ======= ============ =================== =============================== ==========
 u_pmu0  292.5 ps     43.9 ps             11.8 9.1 10.3 11.2 1.5          141.5 ps
 u_pmu1  315.3 ps     59.6 ps             17.1 20.8 11.1 9.1 1.5          148.4 ps
@@ -825,3 +825,20 @@ branches that run east-west on M6 (``u_pmu1``, ``u_pmu4``, ``u_pmu6``)
 come out late. These figures come from sessions outside make on the
 ECO's database (the first route), and the route after the ECO routes
 every clock net again.
+
+The first route of make signoff
+-------------------------------
+
+``make signoff`` at commit d4d18ed, on the PMU's final views and the
+global route of runs/top_global_route.rst, routed the top in 6
+iterations and 1 h 28 min at 14 threads (52,543, 10,598, 8,114, 637, 142
+and 34 violations). On that route's extraction the ECO read setup
+-122.0 ps (TNS -2,771.8 ps) and hold -33.1 ps in func before its swaps,
+and after 423 SLVT swaps and 2,769 RVT swaps for hold, setup -28.5 ps
+(TNS -49.4 ps) and hold -33.1 ps in func, -31.6 ps in shift. The worst
+setup endpoints are ``scan_out[39]`` (-28.5 ps), ``u_slice4``'s write
+data (``pmu_wr_data[25]``, -14.2 ps) and ``scan_out[32]`` (-5.8 ps). The
+route after the ECO started and was stopped unfinished at the end of
+the working session. Flat timing and the clock probe did not run on
+this route.
+
