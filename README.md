@@ -28,7 +28,7 @@ finished top, of commit bee7057 on an older RTL, gives **SIGNOFF FAIL**.
 
 | level | RTL | layout | sign-off |
 |---|---|---|---|
-| PMU | frozen at commit b2b38c9 | seventh routing (commit 297d805); rebuilt by `make` from an empty build folder at commits 35f849f and 035efdc with the same figures | **SIGNOFF PASS**, 28 checks, setup +10.4 ps, hold +3.1 ps (runs/pmu_signoff.rst), again on the build of commit 035efdc |
+| PMU | frozen at commit b2b38c9 | seventh routing (commit 297d805); rebuilt by `make` from an empty build folder at commits 35f849f, 035efdc and d4d18ed with the same figures | **SIGNOFF PASS**, 28 checks, setup +10.4 ps, hold +3.1 ps (runs/pmu_signoff.rst), again on the builds of commits 035efdc and d4d18ed (the latter by `make signoff`) |
 | top | commit 7eccd4a; lock, design, bench, coverage (99.38% of lines, 99.42% of branches) and mutants (93.3%) pass | none finished | layout checks not run |
 | top, older RTL | commit bee7057 | final database on the sixth routing's PMU views | **SIGNOFF FAIL**: slack and electrical (runs/top_signoff.rst) |
 
@@ -39,13 +39,13 @@ carry out a request that no master made once `fclk` starts. The RTL of
 commit 7eccd4a has none of these faults, which the bench runs
 `reset_fabric`, `fabric_reset_pulses` and `powerup_fclk_idle` check.
 
-The layout of that RTL is being built anew from an empty build folder by
+The layout of that RTL was built from an empty build folder by
 `make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`, with
 the flow of commit 035efdc, in which the trunk's clock legs take a
 double-spacing rule on M6 and M7 and the slew repair after the ECO also
-repairs setup by SLVT swaps. It has run through the ECO, and its route
-after the ECO was stopped unfinished. Its global route has no overflow, its first route stopped as set with 48
-violations, and the ECO left setup at +1.3 ps and hold at -45.5 ps on
+repairs setup by SLVT swaps, through the ECO; its route after the ECO was
+stopped unfinished. Its global route has no overflow, its first route
+stopped as set with 48 violations, and the ECO left setup at +1.3 ps and hold at -45.5 ps on
 that route's extraction. Flat timing of that stage, run outside make,
 reads the PMU clock pins at 286.7 to 313.2 ps (late arrival, SS), three
 of them over the 300 ps budget, insertion up to 580.9 ps and skew
@@ -56,9 +56,18 @@ The route after the ECO, the slew and setup repair, the final database,
 the GDS, the hand-off views, the top's sign-off and make's flat check
 have not run on this RTL. From commit 8064571 the clock-tree stage
 estimates the trunk's east-west and north-south legs apart, as they
-were extracted on that route. It has run on the same placement only
-(runs/top_clock_tree.rst), so the next layout starts again from the
-clock tree.
+were extracted on that route (runs/top_clock_tree.rst). From commit
+dc09481 the global route's setup repair lets the legalizer search up to
+100 um in x and 50 um in y, since a repair buffer can land inside a spine
+slice's fenced strip, more than the default 27 um from a free site
+outside it, which stopped the stage (runs/top_global_route.rst).
+`make signoff` at commit d4d18ed, from an empty build folder, signed off
+the PMU (SIGNOFF PASS) and built the top on the PMU's final views through
+the global route (setup -76.7 ps after its repair, hold -56.0 ps, no
+overflow), the first route (34 violations) and the ECO (setup -28.5 ps
+on `scan_out[39]`, hold -33.1 ps, on the first route's extraction). Its
+route after the ECO was stopped unfinished at the end of the working
+session, so that run gave no sign-off of the top (runs/top_routing.rst).
 
 The PMU's clock reaches its registers and register files at 178.7 to
 236.2 ps at SS (57.5 ps spread) and 109.1 to 153.1 ps at FF (44.0 ps),
@@ -136,8 +145,11 @@ Open:
   carries no SE condition: with the boundary nets joined, three of them
   miss by up to 8.0 ps at SS on the top of commit bee7057 (`scan_out[38]`,
   `u_pmu4` `wr_data_q[87]/SI`).
-- No single `make signoff` from an empty build folder has run; its parts
-  ran as separate commands.
+- No `make signoff` from an empty build folder has finished: the run at
+  commit d4d18ed signed off the PMU and was stopped in the top's route
+  after the ECO. The global route's legalization moved two of its repair
+  buffers 34.2 and 28.1 um out of the slice strips where the repair put
+  them; what those moves cost in setup was not traced.
 - The clock-tree stage estimates the trunk's wires as straight M6 runs. A
   leg that would have to go round a PMU is avoided, not estimated.
 - A core reset that comes while the crossing is still leaving an earlier
