@@ -137,6 +137,10 @@ cluster, make signoff  d4d18ed clock tree   -6.3       -25.4        +9.7     \- 
 cluster, make signoff  d4d18ed global route -76.7      -1,478.8     -56.0    0        \-     after setup repair; -85.3 before
 cluster, make signoff  d4d18ed routed       \-         \-           \-       0        34     6 iterations, 1 h 28 min, 14 threads
 cluster, make signoff  d4d18ed ECO          -28.5      -49.4        -33.1    0        34     Vt swaps; -122.0 before
+pmu, make signoff      92813d3 sign-off     +10.4      0            +3.1     0        0      SIGNOFF PASS, 28 checks; as d4d18ed
+cluster, make signoff  92813d3 global route -76.7      -1,478.8     -56.0    0        \-     as d4d18ed, the same 5 moves over 10 um
+cluster, make signoff  92813d3 routed       \-         \-           \-       0        34     6 iterations, 1 h 34 min, 14 threads
+cluster, make signoff  92813d3 ECO          -28.5      -49.4        -33.1    0        34     as d4d18ed; route after it stopped
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.

@@ -68,6 +68,9 @@ overflow), the first route (34 violations) and the ECO (setup -28.5 ps
 on `scan_out[39]`, hold -33.1 ps, on the first route's extraction). Its
 route after the ECO was stopped unfinished at the end of the working
 session, so that run gave no sign-off of the top (runs/top_routing.rst).
+`make signoff` at commit 92813d3 (the same flow) gave the same figures
+through the ECO, reached the route after the ECO 4 h 15 min after it
+started, and was stopped there in the same way (runs/runs.rst).
 
 The PMU's clock reaches its registers and register files at 178.7 to
 236.2 ps at SS (57.5 ps spread) and 109.1 to 153.1 ps at FF (44.0 ps),
@@ -145,9 +148,11 @@ Open:
   carries no SE condition: with the boundary nets joined, three of them
   miss by up to 8.0 ps at SS on the top of commit bee7057 (`scan_out[38]`,
   `u_pmu4` `wr_data_q[87]/SI`).
-- No `make signoff` from an empty build folder has finished: the run at
-  commit d4d18ed signed off the PMU and was stopped in the top's route
-  after the ECO. The global route's legalization moved two of its repair
+- No `make signoff` from an empty build folder has finished: the runs at
+  commits d4d18ed and 92813d3 signed off the PMU and were stopped in the
+  top's route after the ECO. After it, the slew repair routes every net
+  once more, so the whole target takes longer than one working session
+  on this machine. The global route's legalization moved two of its repair
   buffers 34.2 and 28.1 um out of the slice strips where the repair put
   them; what those moves cost in setup was not traced.
 - The clock-tree stage estimates the trunk's wires as straight M6 runs. A
