@@ -141,9 +141,16 @@ pmu, make signoff      92813d3 sign-off     +10.4      0            +3.1     0  
 cluster, make signoff  92813d3 global route -76.7      -1,478.8     -56.0    0        \-     as d4d18ed, the same 5 moves over 10 um
 cluster, make signoff  92813d3 routed       \-         \-           \-       0        34     6 iterations, 1 h 34 min, 14 threads
 cluster, make signoff  92813d3 ECO          -28.5      -49.4        -33.1    0        34     as d4d18ed; route after it stopped
+cluster, make signoff  a67d5c8 ECO route    -26.9      -51.7        -1.4     0        2      9 iterations, 1 h 52 min; 9,052 hold buffers
+cluster, make signoff  a67d5c8 slew repair  \-         \-           \-       0        70     718 swaps, 62 buffers; 6 iterations, 1 h 20 min
+cluster, make signoff  a67d5c8 final        -18.4      -38.5        -2.1     0        6      clean reroute 49 min; 54.7%
+cluster, make signoff  a67d5c8 sign-off     -2.4       \-           -2.1     0        6      SIGNOFF FAIL; output setup -18.0
 ====================== ======= ============ ========== ============ ======== ======== ====== ========================
 
 The first row ran on an RTL snapshot before the first commit of the RTL.
+The rows of commit a67d5c8 are ``make top-gds`` on the kept build folder of
+``make signoff`` at commit 92813d3 (the same flow), from the route after
+the ECO on, and ``signoff run`` on the top after it.
 The probes of the top's placement variants A to E are in
 top_global_route.rst. Records: pmu_first_synthesis.rst, pmu_placement.rst,
 top_placement.rst, pmu_clock_tree.rst, pmu_routing.rst, pmu_signoff.rst,

@@ -842,3 +842,42 @@ route after the ECO started and was stopped unfinished at the end of
 the working session. Flat timing and the clock probe did not run on
 this route.
 
+
+The route after the ECO to the GDS, make signoff
+------------------------------------------------
+
+The build folder of ``make signoff`` at commit 92813d3 (runs/runs.rst)
+was kept, and ``make top-gds`` at commit a67d5c8 (the same flow; the
+commits between them change records only) took it up at the route after
+the ECO, since every earlier stage's input stamps matched. Routes ran at
+14 threads, one stage at a time, with nothing else on the machine.
+
+- Route after the ECO: 321 repeaters on routed detours, delay cells
+  behind 1,149 functional endpoints and 2 scan inputs, every one of the
+  66,268 routed nets routed again. Detailed route 1 h 52 min, 9
+  iterations (51,419, 9,302, 7,170, 442, 65, 12, 9, 3 and 2
+  violations), peak memory 31.4 GB. On its own extraction: setup -26.9 ps
+  (TNS -51.7 ps), hold -1.4 ps, 9,052 hold buffers (6.1% of the top's
+  cell area).
+- Slew and setup repair (eco_fix): 718 drivers to a stronger twin or to
+  SLVT (none taken back for hold), 8 cells to SLVT for setup, 88 pins
+  still over the stage's 280 ps, 62 buffers or halfway repeaters; setup
+  stayed at -26.9 ps on the same parasitics, on ``scan_out[39]`` behind
+  seven SLVT BUFx12 repeaters from ``u_pmu4/scan_out[7]`` (369.9 ps of
+  PMU clock-to-output, then 58.5 to 112.0 ps a repeater). All 69,227
+  routed nets routed again: 1 h 20 min, 6 iterations (50,968, 9,285,
+  7,171, 501, 112 and 70 violations), 70 left (24 shorts, 27 end-of-line keep-outs, 10 metal spacing).
+- Last violations (eco_clean): 48 nets routed again in 49 minutes, 6
+  iterations (832, 173, 137, 10, 6 and 6 violations), 6 left: 3 shorts and 3 metal spacing, five of them at x = 106
+  to 108 um, y = 150 to 152 um in the head column (two with VDD on M5
+  and M6, one with the trunk net ``clknet_2_3_0_clk_tap_2``), one beside
+  VSS on M6 at x = 165.8 um, y = 145.8 um.
+- Final database and GDS: setup -18.4 ps (``scan_out[33]``; TNS
+  -38.5 ps), hold -2.1 ps in func; 384,265 instances, 54.7%
+  utilization. make top-gds ended at 14:36 UTC, 4 h 18 min after it
+  started; make signoff's run from its start to this GDS took about
+  9 h 5 min of machine time over two working sessions.
+
+No stage after eco_clean routes again, so these 6 violations reach the
+GDS. The same spot of the head column held 13 of the 20 violations left
+on the fourth routing (flow/common/eco_fix.tcl).

@@ -411,3 +411,74 @@ ports                         setup, SS    hold, SS     hold, FF
 The tightest are the read-stream ready into the head's credit counters
 (``u_switch/g_read[0].count[3]``, +8.5 ps at SS) and the write data hold
 at FF (+14.0 ps into the switch's write FIFO entries).
+
+Sign-off of the top of the current RTL
+--------------------------------------
+
+The top of the RTL of commit 7eccd4a, laid out by ``make signoff`` at
+commit 92813d3 and finished by ``make top-gds`` at commit a67d5c8 on the
+same build folder (runs/top_routing.rst, "The route after the ECO to the
+GDS, make signoff"), on the PMU's seventh routing. ``signoff run
+signoff/pmu_cluster.toml -j 11 --record`` ran at commit a67d5c8 in 57
+minutes (drc 3,436 s on 570 of the die's 2,850 windows, routing 2,404 s),
+and ``make -k checks`` beside it, as ``make signoff`` runs them; the
+PMU's sign-off was not run again, since its build was unchanged from the
+SIGNOFF PASS of commit 92813d3. Verdict: **SIGNOFF FAIL**, 22 checks
+passed.
+
+=========== ======= ==========================================================
+check       result  figure and cause
+=========== ======= ==========================================================
+routing     FAIL    6 violations of the last reroute: 3 shorts (VDD to
+                    ``clknet_2_3_0_clk_tap_2`` on M6, ``net32352`` to
+                    ``net33826`` on M4, ``net34677`` to ``u_cfg_bus/_296_``
+                    on M2) and 3 metal spacing, five at x = 106 to 108 um,
+                    y = 150 to 152 um, one at 165.8, 145.8 um
+drc         FAIL    4 markers: M6.AUX.3 (M6 may not bend) twice at
+                    106.4, 150.4 um, M6.S.1 twice at 165.8, 145.8 um
+lvs         FAIL    the 3 shorts of the routing row
+clocks      FAIL    clock slew 100.6 ps at TT on
+                    ``u_cfg_bus/resp_rdata[6]``, 87 um from its leaf
+                    buffer ``clk_leaf_7``; port skew 18.9 ps and clock skew
+                    70.8 ps pass
+slack       open    setup -2.4 ps (``u_slice4/pmu_wr_data[52]``), output
+                    setup -18.0 ps (``scan_out[33]``, ``[39]``, ``[37]``),
+                    hold -2.1 ps in func and shift at SS
+                    (``u_slice7/rd_data[115]``); TT and FF pass
+electrical  open    10 pins over 320 ps at SS (worst
+                    ``u_slice2/_3373_/A`` 373.1 ps), 1 at FF (320.5 ps)
+goals       open    the read latency row of signoff/pending ('tool:')
+=========== ======= ==========================================================
+
+Figures of the same run: IR drop 1.06% (7.4 mV), power 321.3 mW, cell
+area 11,361.1 um2, utilization 54.7%, wire 1,970,646 um, coverage 99.38%
+of lines and 99.42% of branches, mutants 93.3% (control 100%).
+
+``make -k checks`` on the same databases:
+
+=================================== ============ ============ ============ ============
+flat timing                          func SS      func FF      shift SS     shift FF
+=================================== ============ ============ ============ ============
+setup WNS (ps)                       -36.2        +169.8       +417.8       +641.4
+hold WNS (ps)                        -18.8        +0.1         -12.2        +3.1
+skew (ps, limit 100)                 102.6        72.1         102.6        72.1
+insertion (ps, limit 600)            472.6-575.2  295.0-367.1  472.6-575.2  295.0-367.1
+PMU clock pins (ps, budget 300)      288.3-303.3  186.5-198.1  \-           \-
+=================================== ============ ============ ============ ============
+
+The func setup misses at SS are the scan outputs ``scan_out[33]``,
+``[39]``, ``[37]`` and ``[32]`` (-36.2 to -7.1 ps), timed in func
+because the scan flop's check has no SE condition, and
+``u_slice4/pmu_wr_data[52]`` (-2.4 ps). The hold misses are the scan
+input ``scan_in[65]`` into ``u_switch``'s
+``g_write[1].g_entry[1].word[244]`` (SI; -18.8 ps in func, -12.2 ps in
+shift) and ``u_slice5/pmu_wr_data[68]`` (SI; -7.2 ps in func, -0.6 ps in
+shift). The PMU clock pins of ``u_pmu1`` (303.3 ps) and ``u_pmu6``
+(300.7 ps) are over the budget. Hold-buffer share: 6.1% at the top (9,052
+cells, 693.9 of 11,361.1 um2, ``holdN`` buffers and ``hold_hop_N`` delay
+cells), 4.5% in the PMU, 4.8% flat, all under 10%. ``make
+check-utilization`` (run again after the sign-off, whose report it reads
+for the top's IR figure; the first attempt, beside the sign-off, failed
+on the missing report): SLVT 0.32% PMU, 1.69% top, 0.58% flat, IR
+1.51% together, channels 9.88 um, UTILIZATION PASS. Scan shift: the PMU's 8 chains and
+the top's 80 chain ports pass. Four-state check: pass.
