@@ -14,11 +14,14 @@ times, five copies in the south arm (R0) and three in the north arm (MX).
 The last section gives the budgets that the top and the partition hold at
 each copy's edge.
 
-All figures of the cluster below come from its routed database at commit
-bee7057 (the database signed off in *Top sign-off: first whole run*,
-section "Third whole run: the reworked clock trunk"), and those of the
+The cluster's clock figures below come from its final database of the RTL
+of commit 7eccd4a, built by ``make signoff`` and finished at commit a67d5c8
+(*Top sign-off: first whole run*, section "Sign-off of the top of the
+current RTL"). The other figures of the cluster that name commit bee7057
+come from the database signed off in the same record's section "Third
+whole run: the reworked clock trunk", on an older RTL, and those of the
 partition from its sixth routing at commit 3a7448a, signed off again at
-commit 415103d. Coordinates are in micrometres in the block's own frame
+commit 415103d, unless a row names the seventh routing. Coordinates are in micrometres in the block's own frame
 (R0), with the origin at the lower-left corner of the die.
 
 
@@ -119,33 +122,28 @@ flat timing counts them, from a pin driven by ``BUFx2_ASAP7_75t_L``, which
 the locked port settings assume for every cluster input.
 
 =================================================== ================= ================
-insertion, commit bee7057                           SS (ps)           FF (ps)
+insertion, commit a67d5c8                           SS (ps)           FF (ps)
 =================================================== ================= ================
-``clk`` pin to every register and macro clock pin   475.6 to 590.6    293.5 to 378.4
-``clk`` pin, mean over those 51,475 pins            512.1             321.3
-skew over the same pins (limit 100 ps)              115.1             84.9
-``clk`` pin to the eight PMU clock pins             303.3 to 334.7    197.4 to 221.9
-``fclk`` pin to its 95 registers, earliest to       74.0 to 90.3      40.9 to 50.5
-latest
+``clk`` pin to every register and macro clock pin   472.6 to 575.2    295.0 to 367.1
+``clk`` pin, mean over those 51,478 pins            503.1             317.0
+skew over the same pins (limit 100 ps)              102.6             72.1
+``clk`` pin to the eight PMU clock pins             288.3 to 303.3    186.5 to 198.1
 =================================================== ================= ================
 
-The first three rows are the flat timing of both levels with their
-parasitics (``make check-flat-timing``), in the third whole sign-off run.
-That run did not join the 5.5 fF of wire on the PMU side of each PMU
-clock pin to the top's net. The PMU clock pin rows were read on the same
-database with the PMU's routed timing views, one corner a session, and the
-``fclk`` row is the top flow's final clock report. Without the driving cell
-the PMU clock pins read 270.1 to 301.5 ps at SS and 182.3 to 206.8 ps at
-FF, so the assumed driver accounts for about 33 ps of every ``clk`` figure
-at SS and 15 ps at FF. A chip driver that is stronger or weaker than
-``BUFx2`` moves all of them alike.
+Every row is ``make check-flat-timing`` on the final databases of both
+levels, with the wire on both sides of each PMU pin joined into one net.
+At SS the earliest register is inside ``u_pmu3`` and the latest is
+``u_slice0/pmu_rst_n``; at FF the latest is ``u_cfg_bus/resp_rdata[6]``,
+which sits 87 um from the buffer of its leaf net. The ``fclk`` pin reached its
+95 registers at 74.0 to 90.3 ps at SS and 40.9 to 50.5 ps at FF on the
+top of commit bee7057; that figure was not read on the current database.
+On the top of commit bee7057, without the driving cell the PMU clock
+pins read about 33 ps earlier at SS and 15 ps earlier at FF. A chip
+driver that is stronger or weaker than ``BUFx2`` moves all of them alike.
 
-With the wire on both sides of each PMU pin joined (*Top sign-off: first
-whole run*, section "Flat timing with the boundary nets joined"), the same
-databases read 486.5 to 590.6 ps and a skew of 104.1 ps at SS. Flat skew
-is therefore still over its 100 ps limit at SS, and the requirement of at
-most 600 ps from the ``clk`` pin to any core flop or macro is met with
-9.4 ps to spare. Both are open items of the cluster's sign-off.
+Flat skew is over its 100 ps limit at SS, and the requirement of at most
+600 ps from the ``clk`` pin to any core flop or macro is met with 24.8 ps
+to spare. The skew is an open item of the cluster's sign-off.
 
 
 Resets
@@ -366,13 +364,13 @@ the top drives every PMU clock pin alike.
 PMU clock latency               SS (ps)          FF (ps)
 =============================== ================ ================
 budget                          213 +/- 30       134 +/- 23
-measured, each of the eight     184.4 to 242.3   112.3 to 156.6
-mean over the 4,672 sinks       197.7            122.5
+measured, each of the eight     184.3 to 242.2   112.2 to 156.5
+mean over the 4,672 sinks       197.4 to 197.8   122.3 to 122.6
 =============================== ================ ================
 
 The measured rows come from flat timing of the PMU's seventh routing
-(commit 297d805) in the top of commit bee7057, where the eight copies agree
-to 0.4 ps. ``make check-flat-timing`` judges both ends of the budget at
+(commit 297d805) in the top built at commit a67d5c8, where the eight
+copies agree to 0.4 ps. ``make check-flat-timing`` judges both ends of the budget at
 each copy. The register files' clock pins are the late end of the range
 (*PMU clock tree*, section "Seventh routing"), so the PMU's own spread is
 57.5 ps at SS and 44.0 ps at FF, within the 60 ps and 46 ps of the budget.
@@ -383,12 +381,10 @@ FF, without derates).
 The top must meet these figures at each PMU.
 
 - The arrival at every PMU clock pin is at most 300 ps after the cluster's
-  ``clk`` pin, at SS and at FF. At commit bee7057 the late arrivals are
-  303.3 to 334.7 ps at SS with the cluster's assumed driver (270.1 to
-  301.5 ps without it) and 197.4 to 221.9 ps at FF (182.3 to 206.8 ps
-  without it).
-  All eight pins are over the budget at SS with the assumed driver, and
-  two of them without it.
+  ``clk`` pin, at SS and at FF. On the top built at commit a67d5c8 the
+  late arrivals are 288.3 to 303.3 ps at SS with the cluster's assumed
+  driver and 186.5 to 198.1 ps at FF. Two pins are over the budget at SS:
+  ``u_pmu1`` (303.3 ps) and ``u_pmu6`` (300.7 ps).
 - The mean register arrival of each PMU (its clock pin arrival plus the mean
   insertion in its timing model) and every top register lie within 40 ps
   of each other, at SS and at FF. Together with the PMU's budget above,
@@ -506,12 +502,14 @@ The minimum delays put each side's hold cells where its clock skew is made.
   (clock-to-output and buffer at FF). The slice register may be clocked up
   to 30 ps late, so the top's input path from the pin needs about 13 ps,
   which the wire and at most one delay cell give.
-- In the flat timing with the boundary nets joined, on the top of commit
-  bee7057 and the PMU's sixth routing (*Top sign-off: first whole run*,
-  section "Flat timing with the boundary nets joined"), hold misses by
-  7.6 ps at SS and 5.8 ps at FF on slice registers behind the PMUs' read
-  crossbar (``u_slice5/rd_data``, ``u_slice4/rd_data``), while the top
-  timed through the PMU's views passes with +0.4 ps.
+- In the flat timing with the boundary nets joined, on the top built at
+  commit a67d5c8 and the PMU's seventh routing, hold misses at SS by
+  18.8 ps in ``func`` and 12.2 ps in ``shift`` on the scan input
+  ``scan_in[65]`` to ``u_switch``'s ``g_write[1].g_entry[1].word[244]``
+  (SI), and by 7.2 ps in ``func`` on ``u_slice5/pmu_wr_data[68]`` (SI);
+  at FF it passes with +0.1 ps. The top timed through the PMU's views
+  misses by 2.1 ps at SS on ``u_slice7/rd_data[115]`` behind
+  ``u_pmu7``'s read data.
 
 Scan ports
 ~~~~~~~~~~

@@ -1141,8 +1141,8 @@ commit bee7057.
        most 300 ps to the PMU clock pins and the PMU's clock latency
        budget. That budget and the split of the 100 ps flat skew limit
        between the levels are in *Golmud-PMU integration notes*, section
-       "Partition clock latency". The flat insertion is 486.5 to 590.6 ps
-       at SS on the top of commit bee7057.
+       "Partition clock latency". The flat insertion is 472.6 to 575.2 ps
+       at SS on the final database of the top built at commit a67d5c8.
    * - hold buffers
      - under 10% of cell area
      - The plan takes 4,000 hold buffers at the macro inputs, 260 um2 of
@@ -1150,7 +1150,10 @@ commit bee7057.
        at every corner. The share counts every cell that a hold repair or
        an ECO inserts for hold: the ``holdN`` buffers of ``repair_timing``
        and the ``hold_hop_N`` delay cells of the route after the ECO.
-       The flat timing of the routed top reports it.
+       The flat timing of the routed top reports it: on the final
+       database of the top built at commit a67d5c8, 6.1% at the top
+       (9,052 cells, 693.9 of 11,361.1 um2), 4.5% in the PMU and 4.8%
+       over both levels (``make check-flat-timing``).
    * - static IR drop
      - 1% PMU, 2% top
      - The drops of the two levels add, so the 3% per rail is shared out,

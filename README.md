@@ -16,20 +16,23 @@ the south edge, logic between them and the port edge on the north side
 (seventh routing, built by `make` at commit 297d805, runs/pmu_clock_tree.rst). The placed cluster
 on its L outline, with the spine's crowded row spread by a partial
 blockage during global placement, is in runs/pmu_cluster_place.png, and
-the routed cluster with the reworked clock trunk (commit bee7057: eight
-PMUs as abstracts, the head column on the west, the spine between the
-arms) in runs/pmu_cluster_final.png.*
+the routed cluster of the current RTL (final database of `make top-gds`
+at commit a67d5c8: eight PMUs as abstracts, the head column on the west,
+the spine between the arms) in runs/pmu_cluster_final.png.*
 
 ## Status
 
 **The design is not signed off.** The PMU gives **SIGNOFF PASS**. The
-top's current RTL (commit 7eccd4a) has no finished layout, and the last
-finished top, of commit bee7057 on an older RTL, gives **SIGNOFF FAIL**.
+top of the current RTL (commit 7eccd4a) has a final database and GDS,
+built by `make`, and gives **SIGNOFF FAIL**: six routing violations
+reach its GDS (routing, drc, and lvs on their three shorts), and one
+register clock pin is over the clock slew limit; its slack and
+electrical checks are open.
 
 | level | RTL | layout | sign-off |
 |---|---|---|---|
-| PMU | frozen at commit b2b38c9 | seventh routing (commit 297d805); rebuilt by `make` from an empty build folder at commits 35f849f, 035efdc and d4d18ed with the same figures | **SIGNOFF PASS**, 28 checks, setup +10.4 ps, hold +3.1 ps (runs/pmu_signoff.rst), again on the builds of commits 035efdc and d4d18ed (the latter by `make signoff`) |
-| top | commit 7eccd4a; lock, design, bench, coverage (99.38% of lines, 99.42% of branches) and mutants (93.3%) pass | none finished | layout checks not run |
+| PMU | frozen at commit b2b38c9 | seventh routing (commit 297d805); rebuilt by `make` from an empty build folder at commits 35f849f, 035efdc, d4d18ed and 92813d3 with the same figures | **SIGNOFF PASS**, 28 checks, setup +10.4 ps, hold +3.1 ps (runs/pmu_signoff.rst), again on the builds of commits 035efdc, d4d18ed and 92813d3 (the last two by `make signoff`) |
+| top | commit 7eccd4a; lock, design, bench, coverage (99.38% of lines, 99.42% of branches) and mutants (93.3%) pass | final database and GDS of `make signoff` at commit 92813d3, finished by `make top-gds` at commit a67d5c8 (the same flow) | **SIGNOFF FAIL**: routing, drc, lvs and clocks fail, slack and electrical open (runs/top_signoff.rst) |
 | top, older RTL | commit bee7057 | final database on the sixth routing's PMU views | **SIGNOFF FAIL**: slack and electrical (runs/top_signoff.rst) |
 
 The RTL of commit bee7057 answers an AHB access at the first `fclk` edge
@@ -37,47 +40,32 @@ after `frst_n` rises with OKAY and drops it, holds HREADYOUT low while
 `frst_n` is low, and after a core reset with `fclk` idle from power-up can
 carry out a request that no master made once `fclk` starts. The RTL of
 commit 7eccd4a has none of these faults, which the bench runs
-`reset_fabric`, `fabric_reset_pulses` and `powerup_fclk_idle` check.
+`reset_fabric`, `fabric_reset_pulses` and `powerup_fclk_idle` check, and
+it is the RTL of the top's current layout.
 
-The layout of that RTL was built from an empty build folder by
-`make PMU_VIEWS=build/pmu/trial PMU_REPAIR_VIEWS=build/pmu top-gds`, with
-the flow of commit 035efdc, in which the trunk's clock legs take a
-double-spacing rule on M6 and M7 and the slew repair after the ECO also
-repairs setup by SLVT swaps, through the ECO; its route after the ECO was
-stopped unfinished. Its global route has no overflow, its first route
-stopped as set with 48 violations, and the ECO left setup at +1.3 ps and hold at -45.5 ps on
-that route's extraction. Flat timing of that stage, run outside make,
-reads the PMU clock pins at 286.7 to 313.2 ps (late arrival, SS), three
-of them over the 300 ps budget, insertion up to 580.9 ps and skew
-110.0 ps at SS (82.0 ps at FF), against 302.5 to 337.2 ps, 601.0 ps and
-114.1 ps on the route after the ECO of the earlier flow
+`make signoff` at commit 92813d3, from an empty build folder, signed off
+the PMU and built the top on the PMU's final views through its ECO, and
+was stopped in the route after the ECO at the end of a working session.
+`make top-gds` at commit a67d5c8 took up that build folder at the same
+stage, since every earlier stage's input stamps matched, and made the
+final database and GDS in 4 h 18 min; `signoff run` on the top and
+`make -k checks` then ran on them by hand, as the target would. The
+whole target from an empty folder thus takes about 9 h of machine time,
+more than one working session, and has not run to its end in one go.
+The route after the ECO left 2 routing violations, the slew repair's
+route of every net 70, and the last reroute of violations 6: three
+shorts (one of them between VDD and the trunk net
+`clknet_2_3_0_clk_tap_2` on M6) and three spacing violations, five of
+them at x = 106 to 108 um, y = 150 to 152 um in the head column. No
+stage after that reroute routes again, so they reach the GDS
 (runs/top_routing.rst).
-The route after the ECO, the slew and setup repair, the final database,
-the GDS, the hand-off views, the top's sign-off and make's flat check
-have not run on this RTL. From commit 8064571 the clock-tree stage
-estimates the trunk's east-west and north-south legs apart, as they
-were extracted on that route (runs/top_clock_tree.rst). From commit
-dc09481 the global route's setup repair lets the legalizer search up to
-100 um in x and 50 um in y, since a repair buffer can land inside a spine
-slice's fenced strip, more than the default 27 um from a free site
-outside it, which stopped the stage (runs/top_global_route.rst).
-`make signoff` at commit d4d18ed, from an empty build folder, signed off
-the PMU (SIGNOFF PASS) and built the top on the PMU's final views through
-the global route (setup -76.7 ps after its repair, hold -56.0 ps, no
-overflow), the first route (34 violations) and the ECO (setup -28.5 ps
-on `scan_out[39]`, hold -33.1 ps, on the first route's extraction). Its
-route after the ECO was stopped unfinished at the end of the working
-session, so that run gave no sign-off of the top (runs/top_routing.rst).
-`make signoff` at commit 92813d3 (the same flow) gave the same figures
-through the ECO, reached the route after the ECO 4 h 15 min after it
-started, and was stopped there in the same way (runs/runs.rst).
 
 The PMU's clock reaches its registers and register files at 178.7 to
 236.2 ps at SS (57.5 ps spread) and 109.1 to 153.1 ps at FF (44.0 ps),
 within the latency of 213 +/- 30 ps at SS and 134 +/- 23 ps at FF that
 the integration notes give for every placement. The top's figures in the
-table are of commit bee7057 unless a row says otherwise, and runs/runs.rst
-lists the runs.
+table are of its final database built at commit a67d5c8 unless a row says
+otherwise, and runs/runs.rst lists the runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -89,46 +77,61 @@ lists the runs.
 | 53% utilization in the partition | 51.4% placed, 58.0% routed in the seventh routing (130.5 x 132.0 um) | runs/runs.rst |
 | setup at SS with OCV, 1.0 GHz, partition | +10.4 ps at sign-off of the seventh routing (commit 297d805) | runs/pmu_signoff.rst |
 | hold at SS and FF, partition | +3.1 ps (same sign-off) | runs/pmu_signoff.rst |
-| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (seventh routing); top: routing, drc and lvs pass (sign-off at bee7057) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clocks and electrical pass (seventh routing); top: clock slew 51.6 ps at TT; pin slew 329.9 ps at SS, 2 pins over (commit bee7057; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| IR drop 3% (PMU share 1%, top 2%) | PMU 0.45% (seventh routing); top 1.07% (VDD), 1.49% together with the sixth routing's PMU (commit bee7057) | runs/top_signoff.rst |
-| equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (seventh routing's sign-off); top: all passed at bee7057 (coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
-| setup at SS with OCV, 1.0 GHz, top | -15.5 ps at sign-off, one endpoint (commit bee7057; open) | runs/top_signoff.rst |
-| hold at SS and FF, top | +0.4 ps at sign-off; flat timing -7.6 ps at SS and -5.8 ps at FF with the boundary nets joined (commit bee7057; open) | runs/top_signoff.rst |
+| DRC-clean routing, LVS | PMU: routing, drc and lvs pass (seventh routing); top: 6 routing violations in the final database, so routing, drc (4 markers of 2 rules, M6 bend and M6 spacing, at two of those spots) and lvs (3 shorts) fail (commit a67d5c8; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| clock slew at most 60 ps at TT, pin slew at most 320 ps | PMU: clocks and electrical pass (seventh routing); top: clock slew 100.6 ps at TT on one register clock pin (`u_cfg_bus/resp_rdata[6]`); pin slew 373.1 ps at SS, 10 pins over, and 320.5 ps at FF, 1 pin over (commit a67d5c8; open) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| IR drop 3% (PMU share 1%, top 2%) | PMU 0.45% (seventh routing); top 1.06%, 1.51% together with the PMU (commit a67d5c8, sign-off and `make check-utilization`) | runs/top_signoff.rst |
+| equivalence, gate simulation, coverage 90%, mutants | PMU: all passed (seventh routing's sign-off); top: all passed at the sign-off of commit a67d5c8 (coverage 99.38%/99.42%; mutants 93.3%, control 100%, two survivors shown equivalent by `make prove-survivors`) | runs/pmu_signoff.rst, runs/top_signoff.rst |
+| setup at SS with OCV, 1.0 GHz, top | -2.4 ps at sign-off on one endpoint (`u_slice4/pmu_wr_data[52]`), output setup -18.0 ps on `scan_out[33]` (3 scan outputs behind `u_pmu4`) (commit a67d5c8; open) | runs/top_signoff.rst |
+| hold at SS and FF, top | -2.1 ps at sign-off (`u_slice7/rd_data[115]`); flat timing -18.8 ps at SS in `func` and -12.2 ps in `shift` on a scan input, +0.1 ps at FF, with the boundary nets joined (commit a67d5c8; open) | runs/top_signoff.rst |
 | PMU clock: one latency figure for all eight placements (budget 213 +/- 30 ps at SS, doc/integration.rst) | 213 +/- 30 ps at SS, 134 +/- 23 ps at FF, met in every placement; spread 57.5 ps at SS, 44.0 ps at FF (seventh routing; open) | runs/pmu_clock_tree.rst, doc/integration.rst |
-| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 486.5 to 590.6 ps at SS (commit bee7057); PMU pins 301.2 to 332.6 ps at SS in flat timing (open). Current RTL, flat timing of the first route after the ECO (commit 035efdc, outside make): insertion 470.9 to 580.9 ps, PMU pins 286.7 to 313.2 ps at SS, not yet on a final database | runs/top_signoff.rst, runs/top_routing.rst |
-| top global route without overflow | no overflow (commit cf60320; the full route needs its overflow iterations) | runs/top_routing.rst |
-| flat skew at most 100 ps | 104.1 ps at SS and 84.9 ps at FF (commit bee7057, boundary nets joined; open). Current RTL: 110.0 ps at SS and 82.0 ps at FF in flat timing of the first route after the ECO (commit 035efdc, outside make) | runs/top_signoff.rst, runs/top_routing.rst |
-| hold buffers under 10% of cell area | not measured by make's flat check on a finished top of the current RTL (open); 6.5% of the top's cell area and 4.9% flat, counting the `holdN` buffers and the `hold_hop_N` delay cells, on the route after the ECO of the flow of commit a49c2c8, read outside make | runs/top_routing.rst |
+| top clock: pin to PMU pin at most 300 ps, total at most 600 ps | flat insertion 472.6 to 575.2 ps at SS; PMU pins 288.3 to 303.3 ps at SS, `u_pmu1` and `u_pmu6` over (commit a67d5c8, `make check-flat-timing`; open) | runs/top_signoff.rst, doc/integration.rst |
+| top global route without overflow | no overflow (`make signoff` at commit 92813d3) | runs/top_global_route.rst |
+| flat skew at most 100 ps | 102.6 ps at SS and 72.1 ps at FF, boundary nets joined (commit a67d5c8, `make check-flat-timing`; open) | runs/top_signoff.rst |
+| hold buffers under 10% of cell area | 6.1% at the top (9,052 cells), 4.5% in the PMU, 4.8% flat, counting the `holdN` buffers and the `hold_hop_N` delay cells (commit a67d5c8, `make check-flat-timing`) | runs/top_signoff.rst |
 | channels between partitions at most 12 um | 9.9 um | scripts/check_floorplan.tcl, scripts/utilization.tcl |
 | scan chains at most 1000 flops | 8 x 580 in the PMU; 13 x 940 and 2 x 941 (clk) and 1 x 99 (fclk) at the top (commit 7eccd4a, placed) | scripts/check_floorplan.tcl, `make check-scan-shift-placed` |
-| SLVT at most 32% of cells | PMU 0.41%, top 1.67%, flat 0.64% (commit bee7057) | scripts/utilization.tcl, runs/top_signoff.rst |
+| SLVT at most 32% of cells | PMU 0.32%, top 1.69%, flat 0.58% (commit a67d5c8, `make check-utilization`) | scripts/utilization.tcl, runs/top_signoff.rst |
 
 Open:
-- Top of the current RTL: no final database, GDS, hand-off views or
-  sign-off, and make's flat check (with the hold-buffer rule that counts
-  the `holdN` buffers and the `hold_hop_N` delay cells) has not run on it.
-  The layout of commit 035efdc has run through the ECO. In flat timing
-  of its first route the skew is 110.0 ps at SS and three PMU clock pins
-  are 1.7 to 13.2 ps over budget. The trunk was aimed at the mean
-  arrival while the budget is judged on the late one, and balanced on
-  one capacitance per um, while its legs on M6 alone carry 0.15 to
-  0.16 fF/um and those partly on M7 0.12 to 0.14 fF/um, so the branches
-  to `u_pmu1`, `u_pmu4` and `u_pmu6` came out late. The stage now
-  estimates the two directions apart, which has not been routed. One
-  leg of tap 5 takes 42.0 ps of wire delay, which nothing addresses
-  yet. The setup swaps of the slew repair have run only on the PMU's
-  route (`make probe-setup-swap`), where no swap was taken back for
-  hold.
-- With the double-spacing rule the top's first detailed route took 2 h
-  23 min against 1 h 33 min without it. The route after the ECO and the
-  slew repair each route every net again, so the top's flow from the
-  first route to GDS does not fit in one working session.
-- Top of commit bee7057: setup misses by 15.5 ps on one write-bus path,
-  2 pins stay over the slew limit, flat hold misses by 7.6 ps at SS and
-  5.8 ps at FF on slice registers behind PMU read crossbar outputs, flat
-  skew is 104.1 ps at SS, and the PMU clock pins are 301.2 to 332.6 ps
-  from the cluster's pin against 300 ps.
+- Top routing: the six violations above reach the GDS and fail routing,
+  drc and lvs. The last reroute of violations (flow/common/eco_clean.tcl)
+  took the slew repair's 70 to 6 in 49 minutes, five of them in one spot
+  of the head column beside a VDD strap and a trunk leg, where the fourth
+  routing also left 13 of its 20. No scripted ECO on the routed database
+  clears them yet.
+- Top clock slew: `u_cfg_bus/resp_rdata[6]` reads 100.6 ps of clock
+  slew at TT (limit 60 ps). The clock-tree stage's leaf split
+  (flow/pmu_cluster/cts.tcl, "LEAF SLEW") puts each half's buffer at the
+  centre of its sinks; `clk_leaf_7`'s half holds this register, which
+  global placement put at y = 114.2 um, and registers near y = 12 to
+  27 um, so the buffer stands 87 um from it. The same register is the
+  latest clock pin at FF. A change to the clock-tree stage reruns every
+  later stage of the top.
+- Top timing at sign-off: setup -2.4 ps on `u_slice4/pmu_wr_data[52]`,
+  output setup -18.0 ps on `scan_out[33]`, `[39]` and `[37]` (from
+  `u_pmu4`'s scan outputs through seven SLVT repeaters of 51 to 111 ps
+  each, which the repair's SLVT swaps cannot speed up), hold -2.1 ps on
+  `u_slice7/rd_data[115]`; 10 pins over the pin slew limit at SS (worst
+  373.1 ps) and 1 at FF. No stage after the slew repair repairs setup,
+  hold or slew on the routed top.
+- Flat timing on the same databases: skew 102.6 ps at SS, the PMU clock
+  pins of `u_pmu1` (303.3 ps) and `u_pmu6` (300.7 ps) over the 300 ps
+  budget, hold -18.8 ps at SS in `func` and -12.2 ps in `shift` on the
+  scan input `scan_in[65]` into `u_switch`, and setup -36.2 ps at SS in
+  `func` on `scan_out[33]`. The branches to `u_pmu1`, `u_pmu4` and
+  `u_pmu6` run east-west on M6, whose legs carry more capacitance per um
+  than those partly on M7 (runs/top_routing.rst); the clock-tree stage
+  has estimated the two directions apart since commit 8064571, and the
+  late pins remain. One leg of tap 5 takes 42.0 ps of wire delay, which
+  nothing addresses yet.
+- `make signoff` from an empty build folder takes about 9 h of machine
+  time (the top's first route, the route after the ECO and the slew
+  repair each route every net), more than one working session, and has
+  not run to its end in one go; the top's layout above was finished from
+  the kept build folder of such a run. The global route's legalization
+  moved two of its repair buffers 34.2 and 28.1 um out of the slice
+  strips where the repair put them; what those moves cost in setup was
+  not traced.
 - PMU clock spread: 57.5 ps at SS, within the budget of 213 +/- 30 ps
   but the larger part of the flat skew. The register files' gates are the
   late end.
@@ -139,22 +142,21 @@ Open:
   `clear` reaches a read generator with a vector in its stage) runs in
   every run of that bench, not in sign-off's bench, gate simulation or
   mutant runs.
-- `make handoff-check` fails its shift-mode netlist and SPEF read-back
-  (8,628 and 16,361 unconstrained endpoints): OpenSTA passes no clock edge
-  through a clock gate whose SE is held at 1. The top's GDS holds the
-  shapes of 117 standard cells twice (from the kit's GDS and the PMU's),
-  with the same geometry.
+- `make handoff-check` on the hand-off views of the current layout: the
+  views and GDS read-backs pass at both levels; of the netlist and SPEF
+  read-backs the PMU's `func` passes, its `shift` fails (8,629
+  unconstrained endpoints, since OpenSTA passes no clock edge through a
+  clock gate whose SE is held at 1), and both of the top's fail: the
+  hand-off SDC sets a cell derate on `pmu_ff/pmu` as well as
+  `pmu_ss/pmu`, and the read-back at one corner does not load the other
+  library (Warning 353); `shift` also has 16,362 unconstrained lines. The
+  top's GDS of commit bee7057 held the shapes of 117 standard cells twice
+  (from the kit's GDS and the PMU's), with the same geometry; the current
+  GDS was not examined for it.
 - Flat timing times scan paths in func, since the scan flop's setup check
-  carries no SE condition: with the boundary nets joined, three of them
-  miss by up to 8.0 ps at SS on the top of commit bee7057 (`scan_out[38]`,
-  `u_pmu4` `wr_data_q[87]/SI`).
-- No `make signoff` from an empty build folder has finished: the runs at
-  commits d4d18ed and 92813d3 signed off the PMU and were stopped in the
-  top's route after the ECO. After it, the slew repair routes every net
-  once more, so the whole target takes longer than one working session
-  on this machine. The global route's legalization moved two of its repair
-  buffers 34.2 and 28.1 um out of the slice strips where the repair put
-  them; what those moves cost in setup was not traced.
+  carries no SE condition: with the boundary nets joined, `scan_out[33]`,
+  `[39]`, `[37]` and `[32]` miss by 36.2 to 7.1 ps at SS in `func` on the
+  current top; in `shift` setup passes with +417.8 ps at SS.
 - The clock-tree stage estimates the trunk's wires as straight M6 runs. A
   leg that would have to go round a PMU is avoided, not estimated.
 - A core reset that comes while the crossing is still leaving an earlier
@@ -193,15 +195,17 @@ Open:
 Closed: the bench and its rate, coverage, the mutant bars, the floorplan
 and scan targets, `signoff run --early` at both levels, RTL freeze, every
 sign-off check of the PMU, and at the top lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, placement, macros, grid, power, lvs,
+mutants, gatesim, size, equiv, rtl, placement, macros, grid, power,
 corners, parasitics, sdc, constrained, exceptions, levels, goals (except
-the read latency), structure, crossings, routing, drc, ir and clocks
-(sign-off at commit bee7057). The reroute stages share one script
-(flow/common/reroute.tcl). The project's own checks (flat timing,
-utilization, scan shift, four-state reset, hand-off read-backs) exist and
-each fails on its bad input (`make checks-selftest`,
-`make handoff-selftest`). The second review's case S1 is answered by the
-stream ports' slack at sign-off (runs/top_signoff.rst).
+the read latency), structure, crossings and ir (sign-off of the top built
+at commit a67d5c8, 22 checks passed), the hold-buffer share in make's flat
+check, utilization, the IR budget and the scan shift check on that
+layout. The reroute stages share one script (flow/common/reroute.tcl).
+The project's own checks (flat timing, utilization, scan shift,
+four-state reset, hand-off read-backs) exist and each fails on its bad
+input (`make checks-selftest`, `make handoff-selftest`). The second
+review's case S1 is answered by the stream ports' slack at sign-off of
+commit bee7057 (runs/top_signoff.rst).
 
 ## Layout of the repository
 
