@@ -49,7 +49,8 @@ was stopped in the route after the ECO at the end of a working session.
 `make top-gds` at commit a67d5c8 took up that build folder at the same
 stage, since every earlier stage's input stamps matched, and made the
 final database and GDS in 4 h 18 min; `signoff run` on the top and
-`make -k checks` then ran on them by hand, as the target would. The
+`make -k checks` then ran on them as separate commands, in the order the
+target runs them. The
 whole target from an empty folder thus takes about 9 h of machine time,
 more than one working session, and has not run to its end in one go.
 The route after the ECO left 2 routing violations, the slew repair's
